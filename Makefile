@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of the lane partition and the top
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD        ?= build
+SYNTH_DIR    ?= $(BUILD)
+BLOCKS       := msl_lane msl_top
+
+# Size parameter; empty keeps the RTL default
+S            ?=
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+VT_FLAVOURS  := LVT RVT SLVT
+
+# $(call cell_libs,corner): every flavour's standard cells at one corner
+cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+SS_CELL_LIBS := $(strip $(call cell_libs,SS))
+TT_CELL_LIBS := $(strip $(call cell_libs,TT))
+FF_CELL_LIBS := $(strip $(call cell_libs,FF))
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+msl_lane_SOURCES    := $(sort $(wildcard rtl/msl_lane*.v rtl/msl_fold*.v rtl/msl_cuckoo*.v) \
+                         rtl/msl_sram_256x128.v rtl/msl_sram_256x64.v rtl/msl_clock_gate.v rtl/msl_sync.v)
+msl_lane_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+msl_lane_BLACKBOXES :=
+
+# The top reads only the lane's own module, which stays a black box.
+msl_top_SOURCES     := $(sort $(wildcard rtl/msl_top*.v rtl/msl_reg*.v rtl/msl_engine*.v rtl/msl_reset*.v) \
+                         rtl/msl_sram_256x256.v rtl/msl_sram_2048x39.v rtl/msl_clock_gate.v rtl/msl_sync.v \
+                         rtl/msl_fold_hash.v rtl/msl_cuckoo_hash.v rtl/msl_lane.v)
+msl_top_MACRO_LIBS  := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_2048x39.lib
+msl_top_BLACKBOXES  := msl_lane
+
+SYNTH_PARAMETERS    := $(if $(S),S=$(S))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and its settings. It is rewritten
+# only when these change, so a stage reruns on new content and not on a new date.
+# $(call write_stamp,input files,settings)
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth $(addprefix synth-,$(BLOCKS))
+synth: $(addprefix synth-,$(BLOCKS))
+
+define synth_rules
+synth-$(1): $(SYNTH_DIR)/$(1)/1_synth.v
+
+$(SYNTH_DIR)/$(1)/1_synth.stamp: FORCE
+	$$(call write_stamp,$$($(1)_SOURCES) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk, \
+	  $$(synth_settings) parameters=$$(SYNTH_PARAMETERS) boxes=$$($(1)_BLACKBOXES) macros=$$(notdir $$($(1)_MACRO_LIBS)))
+
+$(SYNTH_DIR)/$(1)/1_synth.v $(SYNTH_DIR)/$(1)/1_synth.sdc &: $(SYNTH_DIR)/$(1)/1_synth.stamp
+	@echo "synthesis of $(1) in $(SYNTH_DIR)/$(1)"
+	@rm -rf $(SYNTH_DIR)/$(1)/1_synth.stages
+	@$$(call synth_command,$(1),$(SYNTH_DIR)/$(1),$$($(1)_SOURCES),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_BLACKBOXES),$$(SYNTH_PARAMETERS))
+	@grep -h -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/$(1)/1_synth.results.txt
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call synth_rules,$(block))))
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+.PHONY: lint $(addprefix lint-,$(BLOCKS))
+lint: $(addprefix lint-,$(BLOCKS))
+
+$(addprefix lint-,$(BLOCKS)): lint-%:
+	$(call lint_command,$*,$($*_SOURCES),$($*_BLACKBOXES))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker wants a real folder (build is a link) with its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/synth/equiv-$(1)
+
+.PHONY: equiv-msl_lane
+equiv-msl_lane: $(SYNTH_DIR)/msl_lane/1_synth.v
+	@echo "equivalence of $< in $(call EQUIV_DIR,msl_lane)"
+	@$(call equiv_prepare,msl_lane,$(SYNTH_DIR)/msl_lane/1_synth.v,$(SYNTH_DIR)/msl_lane/1_synth.stages,$(call EQUIV_DIR,msl_lane))
+	@cd $(call EQUIV_DIR,msl_lane) && $(call equiv_command,$(CURDIR)/tools/msl_lane.equiv.yaml,equiv.log) \
+	  || { tail -20 $(call EQUIV_DIR,msl_lane)/equiv.log; exit 1; }
+	@tail -3 $(call EQUIV_DIR,msl_lane)/equiv.log
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the constraints on the synthesized netlists
+# ----------------------------------------------------------------------------
+
+.PHONY: $(addprefix early-,$(BLOCKS))
+$(addprefix early-,$(BLOCKS)): early-%: $(SYNTH_DIR)/%/1_synth.v
+	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early
+
+# ----------------------------------------------------------------------------
+# Reference model, test cases and layout
+# ----------------------------------------------------------------------------
+
+-include $(wildcard model/*.mk)
+-include flow/flow.mk
