@@ -1,0 +1,222 @@
+// ----------------------------------------------------------------------------
+// msl_reg_file.v
+// Command, status, result and window registers
+// ----------------------------------------------------------------------------
+
+module msl_reg_file #(
+  parameter S = 16
+) (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         access,
+  input  wire         access_write,
+  input  wire [11:0]  access_address,
+  input  wire [31:0]  access_data,
+  output reg          access_done,
+  output reg  [31:0]  access_read_data,
+  output reg          command_start,
+  output reg  [1:0]   command_opcode,
+  output reg  [11:0]  arg_vlan,
+  output reg  [15:0]  arg_index,
+  output reg  [11:0]  arg_flags,
+  output wire [127:0] arg_source,
+  output wire [127:0] arg_group,
+  output reg          window_request,
+  output reg  [2:0]   window_space,
+  output reg  [11:0]  window_entry,
+  input  wire         engine_busy,
+  input  wire         engine_ready,
+  input  wire [3:0]   result_code,
+  input  wire [10:0]  result_source,
+  input  wire [10:0]  result_group,
+  input  wire [12:0]  result_location,
+  input  wire         window_done,
+  input  wire [127:0] window_data
+);
+
+  // Register map
+  localparam [11:0] ADDR_ID         = 12'h000;
+  localparam [11:0] ADDR_STATUS     = 12'h001;
+  localparam [11:0] ADDR_COMMAND    = 12'h002;
+  localparam [11:0] ADDR_VLAN       = 12'h003;
+  localparam [11:0] ADDR_INDEX      = 12'h004;
+  localparam [11:0] ADDR_FLAGS      = 12'h005;
+  localparam [11:0] ADDR_SOURCE     = 12'h008;
+  localparam [11:0] ADDR_GROUP      = 12'h00C;
+  localparam [11:0] ADDR_RESULT     = 12'h010;
+  localparam [11:0] ADDR_LOCATION   = 12'h011;
+  localparam [11:0] ADDR_WIN_INDEX  = 12'h020;
+  localparam [11:0] ADDR_WIN_DATA   = 12'h028;
+  localparam [31:0] BLOCK_ID        = 32'h4D534C01;
+  localparam [7:0]  SIZE            = S;
+
+  reg  [127:0] window_word;
+  reg          refused;
+  reg  [31:0]  read_value;
+  wire         write_access;
+  wire         read_access;
+  wire [31:0]  write_value;
+  wire [7:0]   argument_write;
+  wire [7:0]   argument_clk;
+  wire         small_argument_clk;
+  wire         window_clk;
+  wire [31:0]  status_value;
+  wire [31:0]  result_value;
+  wire [31:0]  location_value;
+  wire [31:0]  win_index_value;
+
+  assign write_access = access & access_write;
+  assign read_access  = access & ~access_write;
+
+  // Staged arguments
+  // Gates open in reset and the shared write value is forced to zero, so the
+  // reset reaches every staging register through one set of AND gates.
+  assign write_value = reset ? 32'd0 : access_data;
+
+  genvar word;
+  generate
+    for (word = 0; word < 4; word = word + 1) begin : g_argument
+      assign argument_write[word]     = write_access & (access_address == ADDR_SOURCE + word);
+      assign argument_write[word + 4] = write_access & (access_address == ADDR_GROUP + word);
+
+      msl_clock_gate u_source_gate (
+        .clk         (clk),
+        .enable      (argument_write[word] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (argument_clk[word])
+      );
+
+      msl_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (argument_write[word + 4] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (argument_clk[word + 4])
+      );
+
+      reg [31:0] source_value;
+      reg [31:0] group_value;
+
+      always @(posedge argument_clk[word]) begin
+        source_value <= write_value;
+      end
+
+      always @(posedge argument_clk[word + 4]) begin
+        group_value <= write_value;
+      end
+
+      assign arg_source[32*word +: 32] = source_value;
+      assign arg_group[32*word +: 32]  = group_value;
+    end
+  endgenerate
+
+  msl_clock_gate u_small_argument_gate (
+    .clk         (clk),
+    .enable      (write_access | reset),
+    .test_enable (scan_en),
+    .gated_clk   (small_argument_clk)
+  );
+
+  always @(posedge small_argument_clk) begin
+    if (reset | (access_address == ADDR_VLAN)) begin
+      arg_vlan <= write_value[11:0];
+    end
+    if (reset | (access_address == ADDR_INDEX)) begin
+      arg_index <= write_value[15:0];
+    end
+    if (reset | (access_address == ADDR_FLAGS)) begin
+      arg_flags <= write_value[11:0];
+    end
+  end
+
+  // Command, status and window control
+  always @(posedge clk) begin
+    if (reset) begin
+      access_done    <= 1'b0;
+      command_start  <= 1'b0;
+      command_opcode <= 2'd0;
+      refused        <= 1'b0;
+      window_request <= 1'b0;
+      window_space   <= 3'd0;
+      window_entry   <= 12'd0;
+    end else begin
+      command_start <= 1'b0;
+      access_done   <= read_access | (write_access & (access_address != ADDR_WIN_INDEX)) | window_done;
+      if (write_access & (access_address == ADDR_COMMAND)) begin
+        if (engine_busy) begin
+          refused <= 1'b1;
+        end else begin
+          command_start  <= 1'b1;
+          command_opcode <= access_data[1:0];
+        end
+      end
+      if (write_access & (access_address == ADDR_STATUS) & access_data[2]) begin
+        refused <= 1'b0;
+      end
+      if (write_access & (access_address == ADDR_WIN_INDEX)) begin
+        window_request <= 1'b1;
+        window_space   <= access_data[18:16];
+        window_entry   <= access_data[11:0];
+      end
+      if (window_done) begin
+        window_request <= 1'b0;
+      end
+    end
+  end
+
+  // Window data
+  msl_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    if (reset) begin
+      window_word <= 128'd0;
+    end else begin
+      window_word <= window_data;
+    end
+  end
+
+  // Read data
+  assign status_value    = {16'd0, SIZE, result_code, 1'b0, refused, engine_ready, engine_busy};
+  assign result_value    = {6'd0, result_group, result_source, result_code};
+  assign location_value  = {19'd0, result_location};
+  assign win_index_value = {13'd0, window_space, 4'd0, window_entry};
+
+  always @(*) begin
+    case (access_address)
+      ADDR_ID:               read_value = BLOCK_ID;
+      ADDR_STATUS:           read_value = status_value;
+      ADDR_VLAN:             read_value = {20'd0, arg_vlan};
+      ADDR_INDEX:            read_value = {16'd0, arg_index};
+      ADDR_FLAGS:            read_value = {20'd0, arg_flags};
+      ADDR_SOURCE:           read_value = arg_source[31:0];
+      ADDR_SOURCE + 12'd1:   read_value = arg_source[63:32];
+      ADDR_SOURCE + 12'd2:   read_value = arg_source[95:64];
+      ADDR_SOURCE + 12'd3:   read_value = arg_source[127:96];
+      ADDR_GROUP:            read_value = arg_group[31:0];
+      ADDR_GROUP + 12'd1:    read_value = arg_group[63:32];
+      ADDR_GROUP + 12'd2:    read_value = arg_group[95:64];
+      ADDR_GROUP + 12'd3:    read_value = arg_group[127:96];
+      ADDR_RESULT:           read_value = result_value;
+      ADDR_LOCATION:         read_value = location_value;
+      ADDR_WIN_INDEX:        read_value = win_index_value;
+      ADDR_WIN_DATA:         read_value = window_word[31:0];
+      ADDR_WIN_DATA + 12'd1: read_value = window_word[63:32];
+      ADDR_WIN_DATA + 12'd2: read_value = window_word[95:64];
+      ADDR_WIN_DATA + 12'd3: read_value = window_word[127:96];
+      default:               read_value = 32'd0;
+    endcase
+  end
+
+  // Write accesses answer zero. Not reset: the handshake holds its own copy.
+  always @(posedge clk) begin
+    if (access) begin
+      access_read_data <= read_access ? read_value : 32'd0;
+    end
+  end
+
+endmodule
