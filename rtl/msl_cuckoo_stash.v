@@ -11,7 +11,8 @@ module msl_cuckoo_stash #(
   input  wire        scan_en,
 
   input  wire        lookup,
-  input  wire [33:0] key,
+  input  wire [33:0] lower_key,
+  input  wire [33:0] upper_key,
 
   input  wire        write,
   input  wire [5:0]  write_index,
@@ -66,6 +67,10 @@ module msl_cuckoo_stash #(
         parity <= write_data[63];
         data   <= write_data[61:0];
       end
+
+      // Each half of the stash has its own copy of the key, so that no key
+      // register drives every entry.
+      wire [33:0] key = (entry < S) ? lower_key : upper_key;
 
       assign compare[entry]     = valid & (data[61:28] == key);
       assign entry_index[entry] = data[27:12];

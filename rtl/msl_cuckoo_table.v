@@ -12,7 +12,8 @@ module msl_cuckoo_table #(
 
   input  wire        lookup,
   input  wire [33:0] key,
-  input  wire [33:0] stash_key,
+  input  wire [33:0] stash_lower_key,
+  input  wire [33:0] stash_upper_key,
 
   input  wire        load,
   input  wire        write_stash,
@@ -33,7 +34,9 @@ module msl_cuckoo_table #(
   // ==========================================================================
 
   // Loaded from the pin registers while the slot is in R1 and written when
-  // the same slot is in R4, so that every lane writes on one edge.
+  // the same slot is in R4, so that every lane writes on one edge. The word
+  // is cleared by reset and no write is loaded during the clear sweep, so
+  // the sweep writes it as its zeros without a mask on the bank inputs.
   reg         hold_valid;
   reg         hold_stash;
   reg  [1:0]  hold_way;
@@ -62,14 +65,17 @@ module msl_cuckoo_table #(
     hold_stash <= write_stash;
     hold_way   <= write_way;
     hold_index <= write_index;
-    hold_data  <= write_data;
+    if (reset) begin
+      hold_data <= 64'd0;
+    end else begin
+      hold_data <= write_data;
+    end
   end
 
   wire        commit_table;
   wire        commit_stash;
   wire [3:0]  commit_bank;
   wire [3:0]  commit_way;
-  wire [63:0] macro_write_data;
 
   assign commit_table = commit & hold_valid & ~hold_stash;
   assign commit_stash = commit & hold_valid & hold_stash;
@@ -83,8 +89,6 @@ module msl_cuckoo_table #(
   assign commit_bank[1] = (hold_index[9:8] == 2'd1);
   assign commit_bank[2] = (hold_index[9:8] == 2'd2);
   assign commit_bank[3] = (hold_index[9:8] == 2'd3);
-
-  assign macro_write_data = {64{~clear_write}} & hold_data;
 
   // ==========================================================================
   // R5: index hashes and ways
@@ -132,7 +136,7 @@ module msl_cuckoo_table #(
         .macro_address    (macro_address),
         .macro_enable     (bank_enable),
         .macro_write      (bank_write),
-        .macro_write_data (macro_write_data),
+        .macro_write_data (hold_data),
         .hit              (way_hit[way]),
         .index            (way_index[way])
       );
@@ -151,7 +155,8 @@ module msl_cuckoo_table #(
     .reset       (reset),
     .scan_en     (scan_en),
     .lookup      (lookup),
-    .key         (stash_key),
+    .lower_key   (stash_lower_key),
+    .upper_key   (stash_upper_key),
     .write       (commit_stash),
     .write_index (hold_index[5:0]),
     .write_data  (hold_data),

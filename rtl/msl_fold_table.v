@@ -24,7 +24,8 @@ module msl_fold_table #(
 
   output reg          found,
   output reg  [10:0]  id,
-  output reg  [10:0]  id_copy
+  output reg  [10:0]  stash_lower_id,
+  output reg  [10:0]  stash_upper_id
 );
 
   // ==========================================================================
@@ -212,9 +213,11 @@ module msl_fold_table #(
     .gated_clk   (id_clock)
   );
 
+  // Separate copies feed the two halves of the cuckoo stash compare.
   always @(posedge id_clock) begin
-    id      <= match_id;
-    id_copy <= match_id;
+    id             <= match_id;
+    stash_lower_id <= match_id;
+    stash_upper_id <= match_id;
   end
 
 endmodule

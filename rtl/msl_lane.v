@@ -153,10 +153,12 @@ module msl_lane #(
 
   wire        source_found;
   wire [10:0] source_id;
-  wire [10:0] source_id_copy;
+  wire [10:0] source_stash_lower_id;
+  wire [10:0] source_stash_upper_id;
   wire        group_found;
   wire [10:0] group_id;
-  wire [10:0] group_id_copy;
+  wire [10:0] group_stash_lower_id;
+  wire [10:0] group_stash_upper_id;
 
   msl_fold_table #(.S(S)) u_source (
     .clk              (clk),
@@ -173,7 +175,8 @@ module msl_lane #(
     .clear_row        (clear_row),
     .found            (source_found),
     .id               (source_id),
-    .id_copy          (source_id_copy)
+    .stash_lower_id   (source_stash_lower_id),
+    .stash_upper_id   (source_stash_upper_id)
   );
 
   msl_fold_table #(.S(S)) u_group (
@@ -191,7 +194,8 @@ module msl_lane #(
     .clear_row        (clear_row),
     .found            (group_found),
     .id               (group_id),
-    .id_copy          (group_id_copy)
+    .stash_lower_id   (group_stash_lower_id),
+    .stash_upper_id   (group_stash_upper_id)
   );
 
   // ==========================================================================
@@ -261,7 +265,8 @@ module msl_lane #(
   reg         r4_valid;
   reg         r4_slot;
   reg  [11:0] r4_vlan;
-  reg  [11:0] r4_vlan_copy;
+  reg  [11:0] r4_stash_lower_vlan;
+  reg  [11:0] r4_stash_upper_vlan;
   reg  [7:0]  r4_tag;
   reg         r4_cleared;
   wire        r4_clock;
@@ -284,10 +289,11 @@ module msl_lane #(
   );
 
   always @(posedge r4_clock) begin
-    r4_vlan      <= r3_vlan;
-    r4_vlan_copy <= r3_vlan;
-    r4_tag       <= r3_tag;
-    r4_cleared   <= r3_cleared;
+    r4_vlan             <= r3_vlan;
+    r4_stash_lower_vlan <= r3_vlan;
+    r4_stash_upper_vlan <= r3_vlan;
+    r4_tag              <= r3_tag;
+    r4_cleared          <= r3_cleared;
   end
 
   // ==========================================================================
@@ -301,22 +307,23 @@ module msl_lane #(
   assign r4_lookup = r4_valid & ~r4_slot & ~r4_cleared & source_found & group_found;
 
   msl_cuckoo_table #(.S(S)) u_cuckoo (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .lookup      (r4_lookup),
-    .key         ({r4_vlan, source_id, group_id}),
-    .stash_key   ({r4_vlan_copy, source_id_copy, group_id_copy}),
-    .load        (cuckoo_load),
-    .write_stash (cuckoo_write_stash),
-    .write_way   (cuckoo_write_way),
-    .write_index (cuckoo_write_index),
-    .write_data  (cuckoo_write_data),
-    .commit      (r4_slot),
-    .clear_write (clear_write),
-    .clear_row   (clear_row),
-    .hit         (cuckoo_hit),
-    .index       (cuckoo_index)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .lookup          (r4_lookup),
+    .key             ({r4_vlan, source_id, group_id}),
+    .stash_lower_key ({r4_stash_lower_vlan, source_stash_lower_id, group_stash_lower_id}),
+    .stash_upper_key ({r4_stash_upper_vlan, source_stash_upper_id, group_stash_upper_id}),
+    .load            (cuckoo_load),
+    .write_stash     (cuckoo_write_stash),
+    .write_way       (cuckoo_write_way),
+    .write_index     (cuckoo_write_index),
+    .write_data      (cuckoo_write_data),
+    .commit          (r4_slot),
+    .clear_write     (clear_write),
+    .clear_row       (clear_row),
+    .hit             (cuckoo_hit),
+    .index           (cuckoo_index)
   );
 
   // ==========================================================================
