@@ -87,4 +87,20 @@ report_check_types          > $out_dir/1_synth.checks.txt
 write_register_record       $out_dir/1_synth.registers.tsv
 
 write_netlist $out_dir/1_synth.v
+
+# A black box is written with its parameter overrides, which the layout and
+# timing tools refuse. Each hardened block is built with the parameters of this
+# build, so the overrides are dropped from its instances.
+if {[llength $::env(SYNTH_BLACKBOXES)]} {
+  set netlist [open $out_dir/1_synth.v r]
+  set text [read $netlist]
+  close $netlist
+  foreach box $::env(SYNTH_BLACKBOXES) {
+    set overrides [format {(\m%s)\s+#\((?:\s*\.\w+\([^()]*\)\s*,?)+\)} $box]
+    regsub -all $overrides $text {\1} text
+  }
+  set netlist [open $out_dir/1_synth.v w]
+  puts -nonewline $netlist $text
+  close $netlist
+}
 file copy -force $sdc_file $out_dir/1_synth.sdc
