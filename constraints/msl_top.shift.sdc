@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# msl_top.shift.sdc
+# Top level, scan shift mode
+# ----------------------------------------------------------------------------
+
+# Units are ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 20 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk reg_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39}]
+
+# ----------------------------------------------------------------------------
+# Test
+# ----------------------------------------------------------------------------
+
+# Scan flops shift and every clock gate is held open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core     [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# ----------------------------------------------------------------------------
+# Ports on clk
+# ----------------------------------------------------------------------------
+
+# Chain 39 holds the top's reg_clk flops, chains 0 to 38 hold clk flops.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set inputs [get_ports [concat key* $core_scan_in]]
+set_input_delay {*}$core -max 3000 $inputs
+set_input_delay {*}$core -min 0    $inputs
+
+set outputs [get_ports [concat res* $core_scan_out]]
+set_output_delay {*}$core -max 3000 $outputs
+set_output_delay {*}$core -min 0    $outputs
+
+# ----------------------------------------------------------------------------
+# Ports on reg_clk
+# ----------------------------------------------------------------------------
+
+set inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[39]}]
+set_input_delay {*}$register -max 3000 $inputs
+set_input_delay {*}$register -min 0    $inputs
+
+set outputs [get_ports {reg_ack reg_rdata* scan_out[39]}]
+set_output_delay {*}$register -max 3000 $outputs
+set_output_delay {*}$register -min 0    $outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asynchronous at the pins and pass a two-flop synchronizer in
+# their own domain. The wire to the first stage is bounded to one core period
+# and has no hold check.
+set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------------
+
+# The clocks are asynchronous in operation, and a chain never mixes them. The
+# functional crossings keep the bound of the functional mode and no hold check.
+set_max_delay 678 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_max_delay 678 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]     -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
