@@ -589,7 +589,7 @@ def case_moves():
     order = moves_order(keys)
     addresses = KeyAddresses(ip("2001:db8:70::"), ip("ff3e::8000:7000"))
 
-    # Inserts, with paths of two to four moves
+    # Inserts, with paths of two to four moves; moved keys are probed at once
     inserted = []
     moves = []
     for number, key in enumerate(order):
@@ -598,6 +598,9 @@ def case_moves():
         inserted.append((vlan, source, group))
         cuckoo_writes = [write for write in result.writes if write.cuckoo_en]
         moves.append(len(cuckoo_writes) - 1)
+        if moves[-1] >= 2:
+            for write in cuckoo_writes:
+                case.probe(*addresses.of(msl.word_key(write.cuckoo_data)), hit=1)
     assert moves[-1] == msl.MAX_MOVES and {2, 3} <= set(moves)
 
     # Every key, moved or not
