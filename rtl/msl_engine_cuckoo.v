@@ -1,0 +1,204 @@
+// ----------------------------------------------------------------------------
+// msl_engine_cuckoo.v
+// Cuckoo table shadow and stash copy
+// ----------------------------------------------------------------------------
+
+module msl_engine_cuckoo #(
+  parameter S = 16
+) (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
+  input  wire        clear,
+  input  wire        clear_rows,
+  input  wire [7:0]  clear_row,
+  input  wire [33:0] key,
+  output wire [39:0] key_index,
+  input  wire [3:0]  probe_ways,
+  input  wire [39:0] probe_index,
+  output reg  [3:0]  key_match,
+  output reg  [3:0]  slot_free,
+  output reg  [63:0] probe_word,
+  input  wire        scan_start,
+  input  wire        scan_compare,
+  input  wire [5:0]  scan_index,
+  output wire        stash_found,
+  output wire [5:0]  stash_found_index,
+  output wire        stash_free_any,
+  output wire [5:0]  stash_free_index,
+  output wire [63:0] stash_entry,
+  input  wire        access_write,
+  input  wire        stash_write,
+  input  wire [1:0]  write_way,
+  input  wire [9:0]  write_index,
+  input  wire [63:0] write_data
+);
+
+  localparam ENTRIES = 2 * S;
+
+  reg  [9:0]         index_q [0:3];
+  reg  [3:0]         read_valid;
+  reg  [1:0]         read_bank [0:3];
+  reg                found_q;
+  reg  [5:0]         found_index_q;
+  reg  [63:0]        first_word;
+  wire [9:0]         hash_index [0:3];
+  wire [255:0]       read_row [0:3];
+  wire [255:0]       write_row [0:3];
+  wire [63:0]        word [0:3];
+  wire [3:0]         word_match;
+  wire [3:0]         macro_write;
+  wire [3:0]         macro_enable;
+  wire [7:0]         macro_row [0:3];
+  wire [ENTRIES-1:0] stash_valid;
+  wire [63:0]        valid_padded;
+  wire               stash_match;
+  wire               probe_word_clk;
+  integer            i;
+
+  // Candidate indices of the key, one per way
+  msl_cuckoo_hash #(
+    .POLY (10'h233)
+  ) u_hash0 (
+    .key   (key),
+    .index (hash_index[0])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h3D9)
+  ) u_hash1 (
+    .key   (key),
+    .index (hash_index[1])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h175)
+  ) u_hash2 (
+    .key   (key),
+    .index (hash_index[2])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h2B9)
+  ) u_hash3 (
+    .key   (key),
+    .index (hash_index[3])
+  );
+
+  always @(posedge clk) begin
+    index_q[0] <= hash_index[0];
+    index_q[1] <= hash_index[1];
+    index_q[2] <= hash_index[2];
+    index_q[3] <= hash_index[3];
+  end
+
+  assign key_index = {index_q[3], index_q[2], index_q[1], index_q[0]};
+
+  // Shadow macros, one per way, four banks a row
+  genvar w;
+  genvar b;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_way
+      assign macro_write[w]  = clear_rows | (access_write & (write_way == w) & read_valid[w]);
+      assign macro_enable[w] = clear_rows | probe_ways[w] | macro_write[w];
+      assign macro_row[w]    = clear_rows ? clear_row : (macro_write[w] ? write_index[7:0] : probe_index[10*w+7:10*w]);
+
+      for (b = 0; b < 4; b = b + 1) begin : g_bank
+        assign write_row[w][64*b+63:64*b] = clear_rows ? 64'd0 :
+                                            ((write_index[9:8] == b) ? write_data : read_row[w][64*b+63:64*b]);
+      end
+
+      msl_sram_256x256 u_shadow (
+        .clk        (clk),
+        .enable     (macro_enable[w]),
+        .write      (macro_write[w]),
+        .address    (macro_row[w]),
+        .write_data (write_row[w]),
+        .read_data  (read_row[w])
+      );
+
+      // Bank select and key compare
+      assign word[w] = (read_bank[w] == 2'd0) ? read_row[w][63:0] :
+                       (read_bank[w] == 2'd1) ? read_row[w][127:64] :
+                       (read_bank[w] == 2'd2) ? read_row[w][191:128] : read_row[w][255:192];
+
+      assign word_match[w] = word[w][62] & (word[w][61:28] == key);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          read_valid[w] <= 1'b0;
+          read_bank[w]  <= 2'd0;
+          key_match[w]  <= 1'b0;
+          slot_free[w]  <= 1'b0;
+        end else begin
+          read_valid[w] <= probe_ways[w] & ~macro_write[w] & ~clear_rows;
+          read_bank[w]  <= probe_index[10*w+9:10*w+8];
+          if (read_valid[w]) begin
+            key_match[w] <= word_match[w];
+            slot_free[w] <= ~word[w][62];
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Word of the lowest way read, for single-slot reads
+  always @(*) begin
+    first_word = 64'd0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (read_valid[i]) begin
+        first_word = word[i];
+      end
+    end
+  end
+
+  msl_clock_gate u_probe_word_gate (
+    .clk         (clk),
+    .enable      ((|read_valid) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (probe_word_clk)
+  );
+
+  always @(posedge probe_word_clk) begin
+    probe_word <= first_word;
+  end
+
+  // Stash copy
+  msl_engine_stash #(
+    .ENTRIES     (ENTRIES),
+    .WIDTH       (64),
+    .INDEX_WIDTH (6)
+  ) u_stash (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .clear       (clear),
+    .write       (stash_write),
+    .write_index (write_index[5:0]),
+    .write_data  (write_data),
+    .write_valid (write_data[62]),
+    .read_index  (scan_index),
+    .read_data   (stash_entry),
+    .valid       (stash_valid),
+    .free_any    (stash_free_any),
+    .free_index  (stash_free_index)
+  );
+
+  // Stash scan, one entry a cycle, first match kept
+  assign valid_padded = {{(64 - ENTRIES){1'b0}}, stash_valid};
+  assign stash_match  = scan_compare & valid_padded[scan_index] & (stash_entry[61:28] == key);
+
+  always @(posedge clk) begin
+    if (reset | scan_start) begin
+      found_q       <= 1'b0;
+      found_index_q <= 6'd0;
+    end else if (stash_match & ~found_q) begin
+      found_q       <= 1'b1;
+      found_index_q <= scan_index;
+    end
+  end
+
+  assign stash_found       = found_q;
+  assign stash_found_index = found_index_q;
+
+endmodule

@@ -1,0 +1,187 @@
+// ----------------------------------------------------------------------------
+// msl_engine_fold.v
+// Fold table shadow and stash copy
+// ----------------------------------------------------------------------------
+
+module msl_engine_fold #(
+  parameter S = 16
+) (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         clear,
+  input  wire         clear_rows,
+  input  wire [7:0]   clear_row,
+  input  wire [127:0] address,
+  input  wire         lookup,
+  input  wire         scan_start,
+  input  wire         scan_compare,
+  input  wire [4:0]   scan_index,
+  input  wire         access_read,
+  input  wire         access_write,
+  input  wire [9:0]   access_id,
+  input  wire         stash_write,
+  input  wire [127:0] write_data,
+  output wire         found,
+  output wire [10:0]  found_id,
+  output wire         allocate_ok,
+  output wire [10:0]  allocate_id,
+  output wire [127:0] read_entry,
+  output wire [127:0] stash_entry
+);
+
+  reg  [7:0]   row [0:1];
+  reg  [3:0]   slot_match;
+  reg  [3:0]   slot_free;
+  reg          lookup_valid;
+  reg  [1:0]   read_valid;
+  reg          read_way;
+  reg          read_bank;
+  reg          stash_found;
+  reg  [4:0]   stash_found_index;
+  wire [7:0]   hash_row [0:1];
+  wire [255:0] read_row [0:1];
+  wire [255:0] write_row [0:1];
+  wire [1:0]   macro_enable;
+  wire [1:0]   macro_write;
+  wire [7:0]   macro_row [0:1];
+  wire [127:0] candidate [0:3];
+  wire [3:0]   candidate_match;
+  wire [3:0]   candidate_free;
+  wire         stash_free_any;
+  wire [4:0]   stash_free_index;
+  wire [S-1:0] stash_valid;
+  wire [31:0]  valid_padded;
+  wire         stash_match;
+  wire [1:0]   match_slot;
+  wire [1:0]   free_slot;
+
+  // Row hashes
+  msl_fold_hash #(
+    .POLY (8'h07)
+  ) u_hash0 (
+    .address (address),
+    .row     (hash_row[0])
+  );
+
+  msl_fold_hash #(
+    .POLY (8'h1D)
+  ) u_hash1 (
+    .address (address),
+    .row     (hash_row[1])
+  );
+
+  always @(posedge clk) begin
+    row[0] <= hash_row[0];
+    row[1] <= hash_row[1];
+  end
+
+  // Shadow macros, one per way, bank 1 in the upper half of a row
+  genvar w;
+  generate
+    for (w = 0; w < 2; w = w + 1) begin : g_way
+      assign macro_write[w]  = clear_rows | (access_write & (access_id[9] == w) & read_valid[w]);
+      assign macro_enable[w] = clear_rows | lookup | (access_read & (access_id[9] == w)) | macro_write[w];
+      assign macro_row[w]    = clear_rows ? clear_row : (lookup ? row[w] : access_id[7:0]);
+      assign write_row[w]    = clear_rows ? 256'd0 :
+                               (access_id[8] ? {write_data, read_row[w][127:0]} : {read_row[w][255:128], write_data});
+
+      msl_sram_256x256 u_shadow (
+        .clk        (clk),
+        .enable     (macro_enable[w]),
+        .write      (macro_write[w]),
+        .address    (macro_row[w]),
+        .write_data (write_row[w]),
+        .read_data  (read_row[w])
+      );
+    end
+  endgenerate
+
+  // Read qualifiers
+  always @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+      read_valid   <= 2'b00;
+      read_way     <= 1'b0;
+      read_bank    <= 1'b0;
+    end else begin
+      lookup_valid  <= lookup & ~clear_rows;
+      read_valid[0] <= ~clear_rows & (lookup | (access_read & ~access_id[9]));
+      read_valid[1] <= ~clear_rows & (lookup | (access_read & access_id[9]));
+      read_way      <= access_id[9];
+      read_bank     <= access_id[8];
+    end
+  end
+
+  // Candidate compare
+  // Candidate order is (way 0, bank 0), (0, 1), (1, 0), (1, 1).
+  assign candidate[0] = read_row[0][127:0];
+  assign candidate[1] = read_row[0][255:128];
+  assign candidate[2] = read_row[1][127:0];
+  assign candidate[3] = read_row[1][255:128];
+
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_candidate
+      assign candidate_match[c] = (candidate[c] == address);
+      assign candidate_free[c]  = ~(|candidate[c]);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      slot_match <= 4'd0;
+      slot_free  <= 4'd0;
+    end else if (lookup_valid) begin
+      slot_match <= candidate_match;
+      slot_free  <= candidate_free;
+    end
+  end
+
+  assign read_entry = read_bank ? read_row[read_way][255:128] : read_row[read_way][127:0];
+
+  // Stash copy
+  msl_engine_stash #(
+    .ENTRIES     (S),
+    .WIDTH       (128),
+    .INDEX_WIDTH (5)
+  ) u_stash (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .clear       (clear),
+    .write       (stash_write),
+    .write_index (access_id[4:0]),
+    .write_data  (write_data),
+    .write_valid (|write_data),
+    .read_index  (scan_index),
+    .read_data   (stash_entry),
+    .valid       (stash_valid),
+    .free_any    (stash_free_any),
+    .free_index  (stash_free_index)
+  );
+
+  // Stash scan, one entry a cycle, first match kept
+  assign valid_padded = {{(32 - S){1'b0}}, stash_valid};
+  assign stash_match  = scan_compare & valid_padded[scan_index] & (stash_entry == address);
+
+  always @(posedge clk) begin
+    if (reset | scan_start) begin
+      stash_found       <= 1'b0;
+      stash_found_index <= 5'd0;
+    end else if (stash_match & ~stash_found) begin
+      stash_found       <= 1'b1;
+      stash_found_index <= scan_index;
+    end
+  end
+
+  // Lookup and allocation results
+  assign match_slot = slot_match[0] ? 2'd0 : (slot_match[1] ? 2'd1 : (slot_match[2] ? 2'd2 : 2'd3));
+  assign free_slot  = slot_free[0] ? 2'd0 : (slot_free[1] ? 2'd1 : (slot_free[2] ? 2'd2 : 2'd3));
+
+  assign found       = (|slot_match) | stash_found;
+  assign found_id    = (|slot_match) ? {1'b0, match_slot, row[match_slot[1]]} : {6'b100000, stash_found_index};
+  assign allocate_ok = (|slot_free) | stash_free_any;
+  assign allocate_id = (|slot_free) ? {1'b0, free_slot, row[free_slot[1]]} : {6'b100000, stash_free_index};
+
+endmodule

@@ -1,0 +1,241 @@
+// ----------------------------------------------------------------------------
+// msl_engine_search.v
+// Bounded depth-first cuckoo path search
+// ----------------------------------------------------------------------------
+
+module msl_engine_search (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        start,
+  input  wire        set_first,
+  input  wire [1:0]  first_way,
+  input  wire [39:0] key_index,
+  output wire        probe,
+  output reg  [3:0]  probe_ways,
+  output reg  [39:0] probe_index,
+  input  wire [33:0] node_key,
+  input  wire [3:0]  slot_free,
+  output wire        done,
+  output reg         found,
+  output reg  [2:0]  path_length,
+  input  wire [2:0]  path_select,
+  output wire [1:0]  path_way,
+  output wire [9:0]  path_index
+);
+
+  localparam [2:0] IDLE       = 3'd0;
+  localparam [2:0] DESCEND    = 3'd1;
+  localparam [2:0] NODE_PROBE = 3'd2;
+  localparam [2:0] NODE_WAIT  = 3'd3;
+  localparam [2:0] NODE_HASH  = 3'd4;
+  localparam [2:0] ALT_PROBE  = 3'd5;
+  localparam [2:0] ALT_WAIT   = 3'd6;
+  localparam [2:0] ALT_CHECK  = 3'd7;
+
+  reg  [2:0]  state;
+  reg  [2:0]  level;
+  reg         finished;
+  reg  [1:0]  node_way [1:5];
+  reg  [9:0]  node_index [1:5];
+  reg  [9:0]  alt_index [1:4][0:3];
+  reg  [2:0]  next_way [0:3];
+  reg  [9:0]  alternative [0:3];
+  reg  [1:0]  level_way;
+  reg  [9:0]  level_index;
+  reg  [2:0]  try_way;
+  reg         on_path;
+  reg         skip;
+  reg         free_any;
+  reg  [1:0]  free_way;
+  wire [9:0]  hash_index [0:3];
+  integer     k;
+  integer     w;
+
+  // Alternatives of the node being hashed
+  msl_cuckoo_hash #(
+    .POLY (10'h233)
+  ) u_hash0 (
+    .key   (node_key),
+    .index (hash_index[0])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h3D9)
+  ) u_hash1 (
+    .key   (node_key),
+    .index (hash_index[1])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h175)
+  ) u_hash2 (
+    .key   (node_key),
+    .index (hash_index[2])
+  );
+
+  msl_cuckoo_hash #(
+    .POLY (10'h2B9)
+  ) u_hash3 (
+    .key   (node_key),
+    .index (hash_index[3])
+  );
+
+  // Alternatives of the current level
+  // Level 0 is the key itself, whose alternatives are its four candidates.
+  always @(*) begin
+    for (w = 0; w < 4; w = w + 1) begin
+      if (level == 3'd0) begin
+        alternative[w] = key_index[10*w +: 10];
+      end else begin
+        alternative[w] = alt_index[level][w];
+      end
+    end
+  end
+
+  always @(*) begin
+    level_way   = 2'd0;
+    level_index = 10'd0;
+    for (k = 1; k <= 4; k = k + 1) begin
+      if (level == k[2:0]) begin
+        level_way   = node_way[k];
+        level_index = node_index[k];
+      end
+    end
+  end
+
+  // Next alternative to descend into
+  // The way the node sits in is not an alternative, and a slot already on the
+  // path is skipped.
+  always @(*) begin
+    try_way = 3'd4;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (level == k[2:0]) begin
+        try_way = next_way[k];
+      end
+    end
+    on_path = 1'b0;
+    for (k = 1; k <= 4; k = k + 1) begin
+      if ((k[2:0] <= level) & (node_way[k] == try_way[1:0]) & (node_index[k] == alternative[try_way[1:0]])) begin
+        on_path = 1'b1;
+      end
+    end
+    skip = on_path | ((level != 3'd0) & (try_way[1:0] == level_way));
+  end
+
+  // First free alternative, ascending way order
+  always @(*) begin
+    free_any = 1'b0;
+    free_way = 2'd0;
+    for (w = 3; w >= 0; w = w - 1) begin
+      if (slot_free[w] & (w[1:0] != level_way)) begin
+        free_any = 1'b1;
+        free_way = w[1:0];
+      end
+    end
+  end
+
+  // Probe requests
+  assign probe = (state == NODE_PROBE) | (state == ALT_PROBE);
+
+  always @(*) begin
+    probe_ways  = 4'd0;
+    probe_index = {4{level_index}};
+    if (state == NODE_PROBE) begin
+      probe_ways[level_way] = 1'b1;
+    end
+    if (state == ALT_PROBE) begin
+      probe_ways            = 4'b1111;
+      probe_ways[level_way] = 1'b0;
+      probe_index           = {alternative[3], alternative[2], alternative[1], alternative[0]};
+    end
+  end
+
+  // Search
+  always @(posedge clk) begin
+    if (reset) begin
+      state       <= IDLE;
+      level       <= 3'd0;
+      found       <= 1'b0;
+      finished    <= 1'b0;
+      path_length <= 3'd0;
+    end else begin
+      finished <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            level       <= 3'd0;
+            next_way[0] <= 3'd0;
+            found       <= 1'b0;
+            state       <= DESCEND;
+          end
+          if (set_first) begin
+            node_way[1]   <= first_way;
+            node_index[1] <= key_index[10*first_way +: 10];
+            path_length   <= 3'd0;
+          end
+        end
+        DESCEND: begin
+          if (try_way == 3'd4) begin
+            if (level == 3'd0) begin
+              finished <= 1'b1;
+              state    <= IDLE;
+            end else begin
+              level <= level - 3'd1;
+            end
+          end else begin
+            next_way[level[1:0]] <= try_way + 3'd1;
+            if (~skip) begin
+              node_way[level + 1]   <= try_way[1:0];
+              node_index[level + 1] <= alternative[try_way[1:0]];
+              level                 <= level + 3'd1;
+              state                 <= NODE_PROBE;
+              if (level != 3'd3) begin
+                next_way[level[1:0] + 2'd1] <= 3'd0;
+              end
+            end
+          end
+        end
+        NODE_PROBE: begin
+          state <= NODE_WAIT;
+        end
+        NODE_WAIT: begin
+          state <= NODE_HASH;
+        end
+        NODE_HASH: begin
+          for (w = 0; w < 4; w = w + 1) begin
+            alt_index[level][w] <= hash_index[w];
+          end
+          state <= ALT_PROBE;
+        end
+        ALT_PROBE: begin
+          state <= ALT_WAIT;
+        end
+        ALT_WAIT: begin
+          state <= ALT_CHECK;
+        end
+        default: begin
+          if (free_any) begin
+            node_way[level + 1]   <= free_way;
+            node_index[level + 1] <= alternative[free_way];
+            path_length           <= level;
+            found                 <= 1'b1;
+            finished              <= 1'b1;
+            state                 <= IDLE;
+          end else if (level == 3'd4) begin
+            level <= 3'd3;
+            state <= DESCEND;
+          end else begin
+            state <= DESCEND;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign done = finished;
+
+  // Path slots, 1 is the key's own slot and path_length + 1 the free one
+  assign path_way   = node_way[path_select];
+  assign path_index = node_index[path_select];
+
+endmodule

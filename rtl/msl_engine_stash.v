@@ -1,0 +1,95 @@
+// ----------------------------------------------------------------------------
+// msl_engine_stash.v
+// Stash copy in flops with read port
+// ----------------------------------------------------------------------------
+
+module msl_engine_stash #(
+  parameter ENTRIES     = 16,
+  parameter WIDTH       = 128,
+  parameter INDEX_WIDTH = 5
+) (
+  input  wire                   clk,
+  input  wire                   reset,
+  input  wire                   scan_en,
+  input  wire                   clear,
+  input  wire                   write,
+  input  wire [INDEX_WIDTH-1:0] write_index,
+  input  wire [WIDTH-1:0]       write_data,
+  input  wire                   write_valid,
+  input  wire [INDEX_WIDTH-1:0] read_index,
+  output reg  [WIDTH-1:0]       read_data,
+  output reg  [ENTRIES-1:0]     valid,
+  output reg                    free_any,
+  output reg  [INDEX_WIDTH-1:0] free_index
+);
+
+  wire [WIDTH*ENTRIES-1:0] entries;
+  wire [WIDTH-1:0]         entry_data;
+  wire [ENTRIES-1:0]       entry_clk;
+  wire                     sweep;
+  integer                  i;
+
+  // Entries
+  // Reset and clear write zeros through the shared data input, so no entry
+  // flop needs a reset gate of its own.
+  assign sweep      = reset | clear;
+  assign entry_data = sweep ? {WIDTH{1'b0}} : write_data;
+
+  genvar e;
+  generate
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
+      localparam [INDEX_WIDTH-1:0] NUMBER = e;
+
+      msl_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (sweep | (write & (write_index == NUMBER))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[e])
+      );
+
+      reg [WIDTH-1:0] value;
+
+      always @(posedge entry_clk[e]) begin
+        value <= entry_data;
+      end
+
+      assign entries[WIDTH*e +: WIDTH] = value;
+    end
+  endgenerate
+
+  // Valid flags
+  always @(posedge clk) begin
+    if (sweep) begin
+      valid <= {ENTRIES{1'b0}};
+    end else if (write) begin
+      for (i = 0; i < ENTRIES; i = i + 1) begin
+        if (write_index == i[INDEX_WIDTH-1:0]) begin
+          valid[i] <= write_valid;
+        end
+      end
+    end
+  end
+
+  // Read port
+  always @(*) begin
+    read_data = {WIDTH{1'b0}};
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      if (read_index == i[INDEX_WIDTH-1:0]) begin
+        read_data = entries[WIDTH*i +: WIDTH];
+      end
+    end
+  end
+
+  // Lowest free entry
+  always @(*) begin
+    free_any   = 1'b0;
+    free_index = {INDEX_WIDTH{1'b0}};
+    for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+      if (~valid[i]) begin
+        free_any   = 1'b1;
+        free_index = i[INDEX_WIDTH-1:0];
+      end
+    end
+  end
+
+endmodule
