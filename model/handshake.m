@@ -18,8 +18,9 @@ const
   CORE_RESET_MIN_CORE : 4;    -- clk edges
   CORE_RESET_MIN_REG  : 3;    -- reg_clk edges seen during rst_n
   ACK_AFTER_RESET_MAX : 4;    -- reg_clk edges after rst_n asserts
+  CORE_RESET_COUNT    : 4;    -- larger of the two above
   FETCH_MAX           : 2;    -- clk edges a window fetch may wait
-  WAIT_LIMIT          : 12;   -- reg_clk edges for one transfer
+  WAIT_LIMIT          : 9;    -- reg_clk edges for one transfer
   ID_COUNT            : 3;
 
 -- ============================================================================
@@ -61,7 +62,7 @@ var
   reg_reset_edges  : 0..REG_RESET_MIN;
   core_reset       : boolean;
   core_reset_core  : 0..CORE_RESET_MIN_CORE;
-  core_reset_reg   : 0..ACK_AFTER_RESET_MAX;
+  core_reset_reg   : 0..CORE_RESET_COUNT;
 
   -- host
   host_state       : host_state_t;
@@ -366,7 +367,7 @@ ruleset late_ack : boolean; late_seq : boolean do
     if reg_reset & reg_reset_edges < REG_RESET_MIN then
       reg_reset_edges := reg_reset_edges + 1;
     end;
-    if core_reset & core_reset_reg < ACK_AFTER_RESET_MAX then
+    if core_reset & core_reset_reg < CORE_RESET_COUNT then
       core_reset_reg := core_reset_reg + 1;
     end;
     if rdata_age < 1 then
