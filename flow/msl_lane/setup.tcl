@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# setup.tcl
+# Lane partition settings
+# -----------------------------------------------------------------------------
+
+set block_name msl_lane
+set flow_dir   [file normalize [file join [file dirname [info script]] ..]]
+set repo_dir   [file dirname $flow_dir]
+
+source $flow_dir/lib/platform.tcl
+source $flow_dir/lib/stage.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/taps.tcl
+
+set_thread_count 8
+
+# Files
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) != ""} { return $::env($name) }
+  return $default
+}
+set build_dir  [setting BLOCK_BUILD $repo_dir/build/$block_name]
+set report_dir $build_dir/reports
+set netlist    [setting NETLIST $build_dir/1_synth.v]
+set sdc_file   [setting SDC_FILE $repo_dir/constraints/$block_name.func.sdc]
+file mkdir $report_dir
+
+# Macros
+set macros          {fakeram_256x128 fakeram_256x64}
+set fold_master     fakeram_256x128
+set cuckoo_master   fakeram_256x64
+
+# Floorplan (um)
+set target_utilization 0.63
+set core_margin        0.54
+set core_rows          678
+set macro_halo         2.0
+set channel_width      20.0
+set south_margin_rows  28
+set strip_shares       {west 0.45 middle 0.40 east 0.15}
+set strip_minimum      {west 20.0 middle 16.0 east 14.0}
+set cuckoo_channel_density 0.55
+
+# Layers
+set signal_layers {M2 M6}
+set clock_layers  {M4 M6}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# Scan
+set scan_chains      {clk {0 1 2 3 4 5 6 7}}
+set first_stage_name *stage1*
+
+# Pipeline stages by capturing pins, for the timing reports
+set pipeline_stages {
+  R1 {r1_*/D fold_write_*/D cuckoo_write_*/D reset*/D}
+  R2 {r2_*/D *.r2_*/D *.compare_address*/D *stash.match*/D *u_source.*u_macro/*_in* *u_group.*u_macro/*_in*}
+  R3 {r3_*/D *.r3_*/D *u_way?.match*/D}
+  R4 {r4_*/D *.found*/D *.id*/D}
+  R5 {r5_*/D *.r5_*/D *u_way.compare_*/D *u_cuckoo.*u_macro/*_in*}
+  R6 {r6_*/D *.r6_*/D *u_way.hit*/D *u_way.index*/D}
+  R7 {r7_*/D *u_cuckoo.hit*/D *u_cuckoo.index*/D}
+  R8 {*.r8_*/D}
+  R9 {*.res_*/D}
+}
+
+# Macro roles from instance paths: fold {table way bank}, cuckoo {way bank}
+set fold_role_pattern   {u_(source|group)\.u_way(\d)\.u_bank(\d)\.}
+set cuckoo_role_pattern {u_cuckoo\.g_way\[(\d)\]\.u_way\.u_bank(\d)\.}
+set fold_north_table    source
