@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Layout stages of the lane and the top
+# ----------------------------------------------------------------------------
+
+# Pictures and the floorplan check read DEF in the open tool, which
+# tools/tools.mk does not name.
+OPENROAD ?= openroad
+
+FLOW_LIB     := $(wildcard flow/lib/*.tcl)
+FLOW_STAGES  := floorplan place cts route finish
+
+# Stage outputs, inputs and scripts
+stage_floorplan := 2_floorplan
+stage_place     := 3_place
+stage_cts       := 4_cts
+stage_route     := 5_route
+stage_finish    := 6_final
+
+script_floorplan := floorplan pdn
+script_place     := place
+script_cts       := clock
+script_route     := route
+script_finish    := finish
+
+input_place  := 2_floorplan
+input_cts    := 3_place
+input_route  := 4_cts
+input_finish := 5_route
+
+# The top places the lane's abstract.
+msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef
+
+# $(call run_stage,block,script,log): one session of the layout tool
+run_stage = \
+  mkdir -p $(BUILD)/$(1)/logs && \
+  BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
+  $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+
+# $(call picture,block,stage,macro masters)
+picture = \
+  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
+  PICTURE_PNG=$(abspath $(BUILD)/$(1)/reports/$(2).png) PICTURE_LEFS='$(3)' \
+  $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/$(2)_picture.log 2>&1
+
+msl_lane_PICTURE_LEFS := fakeram_256x128 fakeram_256x64
+msl_top_PICTURE_LEFS  := fakeram7_256x256 fakeram7_2048x39 $(abspath $(msl_top_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# $(call stage_rules,block,stage)
+define stage_rules
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(stage_$(2)).odb
+
+$(BUILD)/$(1)/$(stage_$(2)).stamp: FORCE \
+    $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v $($(1)_VIEWS))
+	$$(call write_stamp, \
+	  $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v $($(1)_VIEWS)) \
+	  constraints/$(1).func.sdc flow/$(1)/setup.tcl $(foreach script,$(script_$(2)),flow/$(1)/$(script).tcl) \
+	  $(FLOW_LIB) flow/flow.mk, $$(TOOL_VERSIONS))
+
+$(BUILD)/$(1)/$(stage_$(2)).odb: $(BUILD)/$(1)/$(stage_$(2)).stamp
+	@echo "$(2) of $(1)"
+	@$$(call run_stage,$(1),$(firstword $(script_$(2))),$(stage_$(2)))
+	@$$(call picture,$(1),$(stage_$(2)),$$($(1)_PICTURE_LEFS))
+	@cat $(BUILD)/$(1)/reports/$(stage_$(2))_stages.rpt 2>/dev/null || true
+endef
+
+$(foreach block,$(BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
+
+# ----------------------------------------------------------------------------
+# Lane views for the top
+# ----------------------------------------------------------------------------
+
+# The abstract comes from the latest lane stage that make was asked for;
+# placement is the earliest from which the top may start.
+LANE_VIEW_SOURCE ?= 3_place
+
+.PHONY: views-msl_lane
+views-msl_lane: $(BUILD)/msl_lane/views/msl_lane.lef
+
+$(BUILD)/msl_lane/views/msl_lane.stamp: FORCE $(BUILD)/msl_lane/$(LANE_VIEW_SOURCE).odb
+	$(call write_stamp,$(BUILD)/msl_lane/$(LANE_VIEW_SOURCE).odb flow/msl_lane/setup.tcl flow/msl_lane/views.tcl \
+	  $(FLOW_LIB), $(TOOL_VERSIONS) source=$(LANE_VIEW_SOURCE))
+
+$(BUILD)/msl_lane/views/msl_lane.lef: $(BUILD)/msl_lane/views/msl_lane.stamp
+	@echo "views of msl_lane from $(LANE_VIEW_SOURCE)"
+	@mkdir -p $(@D)
+	@VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call run_stage,msl_lane,views,views)
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(BLOCKS))
+check-floorplan: $(addprefix check-floorplan-,$(BLOCKS))
+
+$(addprefix check-floorplan-,$(BLOCKS)): check-floorplan-%: $(BUILD)/%/3_place.def
+	@CHECK_BLOCK=$* CHECK_DEF=$< CHECK_SETUP=flow/$*/setup.tcl CHECK_VIEWS='$($*_PICTURE_LEFS)' \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+$(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
+
+# The check must refuse lane settings that route above M6.
+.PHONY: check-floorplan-refuses
+check-floorplan-refuses: $(BUILD)/msl_lane/3_place.def
+	@if CHECK_BLOCK=msl_lane CHECK_DEF=$< CHECK_SETUP=flow/msl_lane/setup.tcl CHECK_VIEWS='$(msl_lane_PICTURE_LEFS)' \
+	  CHECK_OVERRIDE=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) -exit scripts/check_floorplan.tcl; \
+	  then echo "floorplan check passed a bad input"; exit 1; else echo "floorplan check refused the bad input"; fi
