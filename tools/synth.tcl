@@ -86,6 +86,35 @@ report_checks -path_count 20 > $out_dir/1_synth.paths.txt
 report_check_types          > $out_dir/1_synth.checks.txt
 write_register_record       $out_dir/1_synth.registers.tsv
 
+# ----------------------------------------------------------------------------
+# Threshold voltage shares
+# ----------------------------------------------------------------------------
+
+# The specification allows at most 32% of the cells in SLVT.
+set slvt_limit 32.0
+
+set usage [open $out_dir/1_synth.cells.txt r]
+array set flavour_cells {L 0 R 0 SL 0}
+while {[gets $usage line] >= 0} {
+  if {[regexp {^\s*(\d+)\s+\S+\s+\S+_ASAP7_75t_(L|R|SL)$} $line -> count flavour]} {
+    incr flavour_cells($flavour) $count
+  }
+}
+close $usage
+
+set standard_cells [expr {$flavour_cells(L) + $flavour_cells(R) + $flavour_cells(SL)}]
+set shares [open $out_dir/1_synth.vt.txt w]
+foreach flavour {L R SL} {
+  set share [expr {100.0 * $flavour_cells($flavour) / max(1, $standard_cells)}]
+  puts $shares [format "%-3s %7d %6.2f%%" $flavour $flavour_cells($flavour) $share]
+}
+close $shares
+
+set slvt_share [expr {100.0 * $flavour_cells(SL) / max(1, $standard_cells)}]
+if {$slvt_share > $slvt_limit} {
+  error [format "SLVT share %.1f%% is over the limit of %g%%" $slvt_share $slvt_limit]
+}
+
 write_netlist $out_dir/1_synth.v
 
 # A black box is written with its parameter overrides, which the layout and
