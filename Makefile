@@ -91,7 +91,8 @@ $(SYNTH_DIR)/$(1)/1_synth.stamp: FORCE
 $(SYNTH_DIR)/$(1)/1_synth.v $(SYNTH_DIR)/$(1)/1_synth.sdc &: $(SYNTH_DIR)/$(1)/1_synth.stamp
 	@echo "synthesis of $(1) in $(SYNTH_DIR)/$(1)"
 	@rm -rf $(SYNTH_DIR)/$(1)/1_synth.stages
-	@$$(call synth_command,$(1),$(SYNTH_DIR)/$(1),$$($(1)_SOURCES),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_BLACKBOXES),$$(SYNTH_PARAMETERS))
+	@$$(call synth_command,$(1),$(SYNTH_DIR)/$(1),$$($(1)_SOURCES),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_BLACKBOXES),$$(SYNTH_PARAMETERS)) \
+	  || { grep -E '^(ERROR|  at )' $(SYNTH_DIR)/$(1)/1_synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/$(1)/1_synth.results.txt
 endef
 
