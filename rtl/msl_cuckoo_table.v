@@ -35,8 +35,8 @@ module msl_cuckoo_table #(
 
   // Loaded from the pin registers while the slot is in R1 and written when
   // the same slot is in R4, so that every lane writes on one edge. The word
-  // is cleared by reset and no write is loaded during the clear sweep, so
-  // the sweep writes it as its zeros without a mask on the bank inputs.
+  // is cleared by reset and nothing is loaded while the tables are cleared,
+  // so the clear sweep writes it to the banks without a mask.
   reg         hold_valid;
   reg         hold_stash;
   reg  [1:0]  hold_way;
