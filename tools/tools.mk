@@ -14,7 +14,8 @@ SYNTH_SCRIPT     := tools/synth.tcl
 SYNTH_EFFORT     ?= medium
 
 # Tool versions, hashed into every stage stamp
-TOOL_VERSIONS    := $(shell for tool in $(SYNTH_TOOL) $(EQUIV_TOOL); do $$tool --version 2>/dev/null | head -1; done)
+TOOL_VERSIONS    := $(shell for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL); do \
+                      $$tool --version 2>/dev/null | head -1; done)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -35,8 +36,9 @@ synth_command = \
   SYNTH_EFFORT='$(SYNTH_EFFORT)' \
   $(SYNTH_TOOL) --run-record $(2)/1_synth.run.json $(SYNTH_SCRIPT) > $(2)/1_synth.log 2>&1
 
-# Settings that change a netlist, for the stage stamp
-synth_settings = $(TOOL_VERSIONS) effort=$(SYNTH_EFFORT) libs=$(notdir $(SS_CELL_LIBS))
+# Settings that change a netlist, for the stage stamp; the script itself is hashed
+SYNTH_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+synth_settings = $(SYNTH_VERSION) effort=$(SYNTH_EFFORT) libs=$(notdir $(SS_CELL_LIBS))
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -46,6 +48,16 @@ synth_settings = $(TOOL_VERSIONS) effort=$(SYNTH_EFFORT) libs=$(notdir $(SS_CELL
 lint_command = \
   $(SYNTH_TOOL) lint --rules chip --threads $(THREADS) --top $(1) \
     --ours tools/lint_cells.v --empty-blackboxes $(addprefix --blackbox ,$(3)) $(2)
+
+# ----------------------------------------------------------------------------
+# Place and route, simulation
+# ----------------------------------------------------------------------------
+
+# $(call pnr_command,script): one batch session of the layout tool
+pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
+
+# $(call sim_command,file list,top,seed): compile and run a testbench
+sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
 # ----------------------------------------------------------------------------
 # Equivalence
