@@ -85,7 +85,7 @@ define synth_rules
 synth-$(1): $(SYNTH_DIR)/$(1)/1_synth.v
 
 $(SYNTH_DIR)/$(1)/1_synth.stamp: FORCE
-	$$(call write_stamp,$$($(1)_SOURCES) constraints/$(1).func.sdc $(SYNTH_SCRIPT) tools/tools.mk, \
+	$$(call write_stamp,$$($(1)_SOURCES) constraints/$(1).func.sdc $(SYNTH_SCRIPT), \
 	  $$(synth_settings) parameters=$$(SYNTH_PARAMETERS) boxes=$$($(1)_BLACKBOXES) macros=$$(notdir $$($(1)_MACRO_LIBS)))
 
 $(SYNTH_DIR)/$(1)/1_synth.v $(SYNTH_DIR)/$(1)/1_synth.sdc &: $(SYNTH_DIR)/$(1)/1_synth.stamp
