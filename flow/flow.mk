@@ -90,7 +90,7 @@ $(BUILD)/msl_lane/views/msl_lane.stamp: FORCE $(BUILD)/msl_lane/$(LANE_VIEW_SOUR
 $(BUILD)/msl_lane/views/msl_lane.lef: $(BUILD)/msl_lane/views/msl_lane.stamp
 	@echo "views of msl_lane from $(LANE_VIEW_SOURCE)"
 	@mkdir -p $(@D)
-	@VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call run_stage,msl_lane,views,views)
+	@VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_CORNER=SS $(call run_stage,msl_lane,views,views_SS)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

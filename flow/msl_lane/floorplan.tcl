@@ -153,10 +153,9 @@ foreach pair {0 1} {
 # Pins
 # -----------------------------------------------------------------------------
 
-set north_y  [expr {$die_height}]
-set centre_x [snap [expr {$die_width / 2}] 0.048]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $centre_x $north_y] \
-  -pin_size {0.048 0.192}
+set centre_x [expr {$die_width / 2}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre_x - 0.5}] [expr {$centre_x + 0.5}]] \
+  -pin_names clk
 
 proc port_names {patterns} {
   set names {}
@@ -182,11 +181,10 @@ set_io_pin_constraint -region [format "top:%.2f-%.2f" $cuckoo_x $cuckoo_end] \
 # Scan pins at the middle of their chain's band, chain 0 north
 set band_height [expr {$core_height / 8}]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set y [snap [expr {$core_margin + $core_height - ($chain + 0.5) * $band_height}] 0.048]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_horizontal \
-    -location [list 0 $y] -pin_size {0.192 0.048}
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_horizontal \
-    -location [list $die_width $y] -pin_size {0.192 0.048}
+  set y [expr {$core_margin + $core_height - ($chain + 0.5) * $band_height}]
+  set region [format "%.3f-%.3f" [expr {$y - 0.5}] [expr {$y + 0.5}]]
+  set_io_pin_constraint -region left:$region  -pin_names [list "scan_in\[$chain\]"]
+  set_io_pin_constraint -region right:$region -pin_names [list "scan_out\[$chain\]"]
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# views.tcl
+# Lane abstract and timing model for the top
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set source [setting VIEW_SOURCE 3_place]
+set corner [setting VIEW_CORNER SS]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_physical $macros
+read_timing $corner $macros
+read_db $build_dir/$source.odb
+
+# The timing model would count the ports' driving cell into every arc, so
+# the constraints are read without it.
+set original [open $sdc_file]
+set filtered [open $view_dir/$block_name.views.sdc w]
+foreach line [split [read $original] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} { puts $filtered $line }
+}
+close $original
+close $filtered
+read_sdc $view_dir/$block_name.views.sdc
+set_wire_values
+
+estimate_parasitics -placement
+
+# Abstract: every layer that the lane uses is blocked over the whole lane, so
+# the top crosses it on M7 alone.
+if {$corner == "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
+}
+write_timing_model -library_name ${block_name}_$corner $view_dir/${block_name}_$corner.lib
