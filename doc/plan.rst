@@ -1,0 +1,833 @@
+==========================
+Antigorite-MSL Design Plan
+==========================
+
+1 Design
+========
+
+Antigorite-MSL is the MLD snooping lookup of the switch ASIC, with IPv6
+source-specific multicast compression. For every key it folds the 128-bit
+IPv6 source and group into 11-bit IDs, looks up the VLAN and the two IDs in a
+four-way cuckoo table, and returns a 16-bit replication-list index with a hit
+bit and four status bits. One instance serves four ingress pipes, and the
+chip carries two instances.
+
+The block is built in ASAP7 for a 678 ps clock (1.475 GHz) at SS, 0.63 V and
+100 C. Four identical lane partitions each serve one pipe. A lane takes one
+key per clock with no backpressure and returns its result exactly nine cycles
+later. The top holds the update engine with its shadow tables and reference
+counts, the register port, and the wiring between the pins and the lanes.
+The pipes leave every 32nd cycle empty and mark it with ``key_slot``, and the
+engine writes all four lanes in that cycle. Throughput is four lookups per
+clock in 31 of every 32 cycles, which is 5.72 G lookups/s.
+
+The names in the next table are used alike in the RTL, the constraints, the
+flow, the sign-off configuration and the documents.
+
+==============================================  ===============================================================================================
+Item                                            Name
+==============================================  ===============================================================================================
+Top level                                       ``msl_top``
+Lane partition, one abstract placed four times  ``msl_lane``, instances ``u_lane0`` (north) to ``u_lane3`` (south)
+Top units                                       ``u_reg_front`` (``msl_reg_front``), ``u_engine`` (``msl_engine``), ``u_reset`` (``msl_reset``)
+Core clock, 678 ps                              ``clk``
+Register port clock, 5 ns, asynchronous         ``reg_clk``
+Modes                                           ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+Resets, active low, asynchronous at the pins    ``rst_n`` (core), ``reg_rst_n`` (register port)
+Size parameter                                  ``S``, fold stash entries per table, default 16, legal 4 to 20
+==============================================  ===============================================================================================
+
+The ports, the registers and every outcome seen at them are specified in the
+Antigorite-MSL Interface Specification. This plan gives the function behind
+them, the physical plan and the budgets.
+
+2 Tables
+========
+
+2.1 Macros
+----------
+
+All 105 macros are SRAM views of the ASAP7 platform, each behind a wrapper
+module. They are single-ported. A macro's chip enable is low whenever it is
+idle, and its clock is never gated. The macros are listed in the next table.
+
+=====  ====================  =============  =====  ================================
+Level  Macro                 Size (um)      Count  Use
+=====  ====================  =============  =====  ================================
+Lane   ``fakeram_256x128``   16.72 x 84.0   8      Fold tables, 2 per way and table
+Lane   ``fakeram_256x64``    16.72 x 42.0   16     Cuckoo table, 4 banks per way
+Top    ``fakeram7_256x256``  33.25 x 84.0   8      Shadows of the lane tables
+Top    ``fakeram7_2048x39``  20.33 x 166.6  1      Reference counts
+=====  ====================  =============  =====  ================================
+
+2.2 Fold tables
+---------------
+
+Each lane holds a source fold table and a group fold table. A table has two
+ways of two banks, and each bank is one ``fakeram_256x128`` addressed by row.
+A fold entry is the 128-bit address, and zero marks an empty slot. An address
+hashes to one row in each way (``h0`` in way 0, ``h1`` in way 1) and may sit
+in either bank of that row, so it has four candidate slots, and all four
+macros of a table are read for every key. The ID of a slot is
+{way, bank, row}, 10 bits.
+
+Each table also has a fold stash of S entries in flip-flops. An entry holds
+the 128-bit address and a valid flop, which is set when the written data is
+not zero. An address stored in stash entry i has ID 1024 + i. Fold entries
+never move, because the slot number is the ID.
+
+2.3 Cuckoo table
+----------------
+
+The cuckoo table holds 4,096 entries in four ways of four banks, each bank
+one ``fakeram_256x64``. Its key is {``vlan[11:0]``, ``sid[10:0]``,
+``gid[10:0]``}, 34 bits. The candidate index of a key in way w is
+``h_w(key)``, whose bits 9:8 select the bank and bits 7:0 the row. A lookup
+enables only that bank in each way. The cuckoo stash holds 2S entries of
+64 bits in flip-flops, each with a valid flop that takes the written bit 62.
+The fields of a cuckoo entry are given in the next table.
+
+=====  ============================================================
+Bits   Field
+=====  ============================================================
+63     Parity, even over the whole word (bit 63 = XOR of bits 62:0)
+62     Valid
+61:50  VLAN
+49:39  Source ID
+38:28  Group ID
+27:12  Replication-list index
+11:0   Filter flags, stored and returned on register reads
+=====  ============================================================
+
+An entry matches a key when its valid bit is 1 and bits 61:28 equal the key,
+which is a 35-bit compare. A delete writes the whole word to zero, whose
+parity is also zero. The frozen design carries the parity bit without
+checking it.
+
+2.4 Shadows and counts
+----------------------
+
+The top keeps a copy of every lane table in its shadows, so that the engine
+can plan without reading the lanes. The arrangement of the shadow rows is
+given in the next table.
+
+==================  ========================  =========================================================================
+Shadow              Macros                    Row r
+==================  ========================  =========================================================================
+Source fold, way w  1 per way (2)             bits 255:128 bank 1, bits 127:0 bank 0, both at row r
+Group fold, way w   1 per way (2)             as the source fold shadow
+Cuckoo, way w       1 per way (4)             bank b at bits 64b+63:64b, all at row r
+Counts              1 (``fakeram7_2048x39``)  word at address ID: bits 12:0 source count, 25:13 group count, 38:26 zero
+==================  ========================  =========================================================================
+
+The source count of an ID is the number of stored cuckoo entries whose source
+ID it is, and the group count likewise. Copies of the three stashes sit in
+flip-flops beside the shadows.
+
+3 Hash functions
+================
+
+Every hash is a CRC computed as the remainder of the input polynomial,
+multiplied by x^n, divided by the generator polynomial. The most significant
+input bit goes first, the initial value is 0, and there is no reflection and
+no final inversion. The lanes, the top, the reference model and the
+testbench use exactly the functions in the next table.
+
+===================  =========================  ==  =======================
+Hash                 Input                      n   Generator (without x^n)
+===================  =========================  ==  =======================
+Fold row, way 0      address[127:0]             8   0x07
+Fold row, way 1      address[127:0]             8   0x1D
+Cuckoo index, way 0  {vlan, sid, gid}, 34 bits  10  0x233
+Cuckoo index, way 1  {vlan, sid, gid}           10  0x3D9
+Cuckoo index, way 2  {vlan, sid, gid}           10  0x175
+Cuckoo index, way 3  {vlan, sid, gid}           10  0x2B9
+===================  =========================  ==  =======================
+
+The RTL has two combinational units, ``msl_fold_hash`` (parameter ``POLY``,
+8 bits) and ``msl_cuckoo_hash`` (parameter ``POLY``, 10 bits). The four fold
+candidates of an address are, in allocation order, (way 0, bank 0, row h0),
+(way 0, bank 1, row h0), (way 1, bank 0, row h1) and (way 1, bank 1, row h1).
+
+The reference values in the next table were computed with the RTL units and
+with an independent model, which agree.
+
+======================================  ====  ====
+Address                                 h0    h1
+======================================  ====  ====
+``0x0000...0001`` (``::1``)             0x07  0x1D
+``0x20010db8000000000000000000000001``  0x7B  0x43
+``0xff3e0000000000000000000080000001``  0x68  0x95
+======================================  ====  ====
+
+The cuckoo reference values follow in the next table. The key is written as
+the 34-bit value {vlan, sid, gid}.
+
+==================  ===========  =====  =====  =====  =====
+(vlan, sid, gid)    Key          w0     w1     w2     w3
+==================  ===========  =====  =====  =====  =====
+(7, 0, 0)           0x001C00000  0x14E  0x386  0x1F3  0x181
+(10, 3, 9)          0x002801809  0x3CF  0x132  0x1E9  0x3CE
+(4095, 2047, 2047)  0x3FFFFFFFF  0x13E  0x321  0x200  0x2A2
+==================  ===========  =====  =====  =====  =====
+
+4 Lane pipeline
+===============
+
+A key is on the west pins in cycle 0 and its result is on the east pins in
+cycle 9. Register stage Rn is loaded at the nth rising edge after cycle 0.
+The stage plan in the next table fixes the work of each stage, where it is
+placed and its budget. A budget is the data path from the launching clock
+pin at SS, with the 10% derate of the typical-only SRAM views included. The
+period also carries 20 ps of setup uncertainty, the setup of the capturing
+register (50 ps at a macro) and 5% OCV on the data path (section 13.4).
+
+=====  ==========================================================  =====================  =======================================
+Stage  Work                                                        Placed                 Budget
+=====  ==========================================================  =====================  =======================================
+R1     Key fields and ``key_slot`` captured in ungated registers;  West edge, north edge  298 ps from the key pins (data there at
+       write bus captured in ungated pin registers at every edge                          320 ps), 170 ps from ``key_slot``,
+                                                                                          ``wr_*`` and ``rst_n``
+R2     Fold hashes (one per way and table) drive the fold macro    West strip, fold       520 ps
+       addresses, or the registered fold write when R1 holds a     region
+       slot; fold stash compare (S entries per table); address
+       copies registered beside each table's macros
+R3     Fold read (240 ps derated) and 128-bit compare beside each  Fold pin channels      500 ps
+       of the eight macros
+R4     Slot ID and hit per table, merged with the stash hit, and   Middle strip           400 ps
+       moved east
+R5     Four cuckoo hashes of (vlan, sid, gid) drive the cuckoo     Middle strip, cuckoo   520 ps
+       macro addresses, or the held write when R4 holds the slot;  region
+       cuckoo stash compare (2S entries); key copies beside each
+       way
+R6     Cuckoo read, bank select and 35-bit compare per way; each   Cuckoo pin channels    490 ps, 120 ps of slack kept
+       way's hit and index registered
+R7     Way select, merged with the stash hit and the fold misses   Cuckoo region          450 ps
+R8     Status and result formation                                 East strip             400 ps
+R9     Output registers                                            East edge              270 ps from clock pin to output pin
+=====  ==========================================================  =====================  =======================================
+
+R6 is the tightest stage, and the later parity check lands there, so it keeps
+120 ps of setup slack at SS after routing, and the cuckoo pin channels are
+placed below 55% local density. The parity tree of that change runs beside
+the 35-bit compare and joins it in the last gate before the R6 registers.
+Work may move between stages as long as the latency stays exactly nine
+cycles and no budget above is exceeded.
+
+When several ways match, which happens only while an entry is being moved
+and both copies carry the same word, the lowest way wins, then the lowest
+stash entry. The same order applies to the fold slots and the fold stash.
+The result of every key, including keys that arrive with ``key_slot``, keys
+during the clearing after reset and keys with an all-zero address, is given
+by the result rules of the Interface Specification, section 2.3.
+
+5 Update engine
+===============
+
+5.1 Commands
+------------
+
+The engine takes insert and delete commands from the register port. It
+copies the command arguments when it accepts a command, so the host may stage
+the next command while one runs. A command written while the engine is busy
+is refused and flagged. Every write of a command is planned on the shadows
+before the first one is made, so a command that fails writes nothing. The
+engine runs one command at a time.
+
+5.2 Steps
+---------
+
+The engine takes the steps below in order. The first step that fails ends
+the command with its result code, and the codes are listed in the Interface
+Specification, section 5.
+
+1. An opcode other than 1 (insert) or 2 (delete) gives code 7.
+2. A source or group of all zeros gives code 4.
+3. The source is searched in its four candidate slots in the source fold
+   shadows and in the source stash copy, and the group likewise in the group
+   table. If both are found, the key {vlan, sid, gid} is searched at its
+   candidate index in each cuckoo way (valid 1 and equal key) and in the
+   cuckoo stash copy.
+
+An insert then continues as follows.
+
+4. If the key is stored, its index and flags are rewritten at its place by
+   one cuckoo write, and the result is code 1.
+5. Every address not found gets a slot, the source first. The slot is the
+   first free candidate in the allocation order of section 3, else the
+   lowest free stash entry. If there is neither, the result is code 5.
+6. If the source count of the source ID or the group count of the group ID
+   is already 8,191, the result is code 8. A newly allocated ID has count 0.
+7. The cuckoo placement is planned (section 5.3). If it fails, the result is
+   code 6.
+8. The writes are made (section 5.4), both counts are incremented, and the
+   result is code 0.
+
+A delete continues as follows.
+
+4. If the key is not stored, which includes an address that is not found,
+   the result is code 3, with no write and no count change.
+5. The entry's place is written with an all-zero word, and both counts are
+   decremented. Each count that reaches zero frees its ID, whose fold entry
+   is then written to zero, the source first. The result is code 2.
+
+A count can never exceed the number of stored keys, which is at most
+4,096 + 2S (4,136 at S = 20). Code 8 is therefore a guard that ordinary
+traffic cannot reach, and it is tested by preloading a count.
+
+5.3 Cuckoo placement
+--------------------
+
+A cuckoo slot (w, i) is free when its shadow word has valid 0. The placement
+of a key K is planned in three steps, and the first that succeeds is taken.
+
+a. Level 0: the first way w, in ascending order, whose slot (w, h_w(K)) is
+   free takes K with no move.
+b. Displacement: a depth-first search for a path of at most four moves, in
+   the order given below. The first path found is taken.
+c. Stash: the lowest free cuckoo stash entry takes K with no move. If none
+   is free, the command ends with code 6.
+
+The search of step b follows this procedure, in which a path is the list of
+slots whose entries are displaced, starting with the slot that K takes.
+
+::
+
+    for w0 in 0..3:
+        if expand(path = [(w0, h_w0(K))], depth = 1): return path
+
+    expand(path, depth):
+        E = entry in the last slot of path, sitting in way wE
+        for u in 0..3, u != wE:                       # free alternative
+            s = (u, h_u(E))
+            if s is free: append s to path; return found
+        if depth == 4: return not found
+        for u in 0..3, u != wE:                       # descend
+            s = (u, h_u(E))
+            if s is on path: skip
+            if expand(path + [s], depth + 1): return found
+        return not found
+
+Depth counts the displaced entries, so a path moves at most four entries and
+takes at most five writes with the key. The search runs on the shadows as
+they stand before the command.
+
+5.4 Write order
+---------------
+
+The engine makes one write per slot, in this order:
+
+1. the new source fold entry, if the source was allocated;
+2. the new group fold entry, if the group was allocated;
+3. the moves of the displacement path from its free end, so the last
+   displaced entry is written into its free slot first, then each earlier
+   entry into the slot that the later one left, and finally K into its slot.
+
+A moved entry's old place is overwritten only by the next write, so every
+stored key is present in at least one place in every cycle, and a lookup of
+a stored key never misses during a move. A moved entry keeps its whole word,
+parity included. A delete writes the cuckoo entry first and then the fold
+entries whose counts reached zero.
+
+The lane write bus can carry a fold part and a cuckoo part in one transfer,
+and a lane commits both (section 6). The engine uses one part per slot,
+which is the reference order that the model and the testbench follow.
+
+The engine writes a shadow word, a stash copy or a count in the cycle in
+which it sees the slot that carries the matching lane write. ``busy`` falls
+in cycle 6 after the slot of the last write, when that write is committed in
+every lane. A command without writes ends when its planning ends.
+
+5.5 ID reuse
+------------
+
+An ID freed by a fold delete is not given to a new address within nine
+cycles of its delete write, so no lookup still in a lane can pair the old
+address with the new meaning. One write per slot makes this true by
+construction, because writes are at least 11 cycles apart (section 6), and a
+testbench assertion checks it.
+
+6 Write protocol at the slot
+============================
+
+The top drives one write bus (``wr_fold_*``, ``wr_cuckoo_*``) to all four
+lanes from registers at the south edge of the top band, and holds it stable
+until it has seen a slot. Each lane captures the bus in ungated pin registers
+at every edge and commits a write only from those registers, so all four
+lanes write on the same edge. The next table follows a slot whose marker is
+on the pins in cycle 0.
+
+=======  =====================================================================
+Cycle    Event
+=======  =====================================================================
+0        ``key_slot`` = 1 on the west pins, write bus on the north pins
+edge 1   R1 captures ``key_slot``; the lane pin registers hold the write; the
+         top registers ``key_slot`` on the same edge
+1        R1 holds the slot; the fold macros (or the fold stash) are driven
+         with the fold write, if ``wr_fold_en`` was 1
+edge 2   Fold write committed; cuckoo part copied into the holding registers;
+         the engine drops its enables
+2 to 10  Bus idle; the engine presents no new write
+4        R4 holds the slot; the cuckoo macros (or the cuckoo stash) are
+         driven from the holding registers
+edge 5   Cuckoo write committed
+11       Earliest cycle in which the next write can be on the bus
+=======  =====================================================================
+
+A key on the pins in cycle k reads the fold tables at edge k + 2 and the
+cuckoo table at edge k + 5, and the fold and cuckoo stashes are compared in
+the same cycles. A key before the slot therefore sees none of its writes, and
+a key after it sees all of them. A lookup and a write never meet on one macro
+in one cycle, because the slot cycle carries no lookup.
+
+A second slot within a write's hold (a slot in cycle 1) captures the same bus
+again and repeats the same writes one edge later, which is harmless. A slot
+while the bus is idle commits nothing. Writes during a lane's clearing after
+reset are not committed (section 7.4).
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is asynchronous at the top pin. It passes a two-flop synchronizer,
+then one distribution register per lane at the south edge of the top band,
+the lane's ``rst_n`` port and one pin register inside the lane, so all lanes
+leave reset on the same edge. Inside, it is synchronous, and no flop has an
+asynchronous reset. While reset is active every clock gate's enable is
+forced to 1, so the synchronous reset reaches every flop behind a gate.
+Clocks must run during reset.
+
+A core reset alone does the following:
+
+* Every pipeline valid is cleared. Keys in flight lose their results, and
+  keys that arrive during reset are not accepted.
+* The engine abandons a running command. Its registers, including the
+  command arguments, the window and the result registers, return to their
+  reset values, and the write bus goes idle.
+* After release, each lane clears its 24 macros and its stashes in 256 cycles
+  (section 7.4), and the top clears its shadows, counts and stash copies in
+  2,048 cycles, during which ``STATUS.busy`` = 1 and ``STATUS.ready`` = 0.
+* The register front end is not reset. The core serves no request while it
+  is in reset. It keeps its handshake state while the synchronized request is
+  high and clears it only while the request is low, and its read data is held
+  and not reset. A transfer that the core answered before the reset completes
+  with that answer, and one that it had not answered is served after the
+  reset ends.
+
+7.2 Register port reset
+-----------------------
+
+``reg_rst_n`` is asynchronous at the top pin and synchronized by two flops in
+the ``reg_clk`` domain. It resets only the register front end, which drops
+``reg_ack`` and ``reg_rdata`` to 0, clears its request and its sequence bit,
+and ignores ``reg_req`` while in reset. The engine, the registers, the tables
+and the lookups are not affected, and a running command completes. A write
+in flight takes effect if the core saw its request before the front end
+dropped it, and otherwise not.
+
+7.3 Minimum lengths
+-------------------
+
+Each reset must last longer than two periods of the other clock plus the
+longest register handshake. The two periods let the other domain see the
+first effect of the reset (its request or acknowledge falling) through its
+synchronizer, and the handshake lets a transfer in flight finish unwinding
+while the reset is still held. The sequence bit then has no stale
+acknowledge to reject after release. The handshake bounds are derived in
+section 8, and the next table adds them up.
+
+===========================================  ===========  ==============
+Quantity                                     ``rst_n``    ``reg_rst_n``
+===========================================  ===========  ==============
+Two periods of the other clock               10.0 ns      1.36 ns
+Longest register handshake (11 ``reg_clk``)  55.0 ns      55.0 ns
+Required                                     65.0 ns      56.4 ns
+Required, in own cycles                      96 ``clk``   12 ``reg_clk``
+Specified minimum                            128 ``clk``  16 ``reg_clk``
+Specified minimum in time                    86.8 ns      80.0 ns
+Margin                                       21.8 ns      23.6 ns
+===========================================  ===========  ==============
+
+The core reset also covers its own path, which is 3 cycles to the
+synchronizer output, 2 more to the lane's internal reset and 1 to clear the
+pipeline, well inside 128 cycles. Shorter pulses are not supported.
+
+7.4 Clearing after reset
+------------------------
+
+Let cycle r be the first cycle in which a lane's ``rst_n`` port is 1. The
+lane's internal reset ends after edge r + 1. In cycles r + 1 to r + 256 the
+lane writes zeros to rows 0 to 255 of all 24 macros, one row a cycle in
+every macro at once. The stashes are cleared by the reset itself. A key on the pins in cycle r is not accepted, keys
+in cycles r + 1 to r + 256 are answered without a lookup (status 4'b0011),
+and lookups start with the key in cycle r + 257. Writes from the bus are not
+committed while the lane clears, and the top never issues one then, because
+its own clearing lasts 2,048 cycles.
+
+8 Register port crossing
+========================
+
+The register front end runs on ``reg_clk``. It takes a request from the host,
+toggles a sequence bit, and passes {request level, sequence} to the core
+through a two-flop synchronizer. Address, write strobe and write data are
+held stable in front-end registers while the request is up, which makes the
+crossing a qualified one. The core serves the request and answers with
+{acknowledge, sequence} and held read data, which cross back the same way. An
+acknowledge whose sequence does not match the front end's is ignored.
+
+Every crossing path is bounded by a maximum delay of one core period
+(678 ps) without clock latency, and has no hold check. The bound is enough
+because a qualified field is launched on the same edge as the level that
+qualifies it, and the level needs at least one full period of the receiving
+clock to pass the second synchronizer flop.
+
+The handshake bounds follow from the synchronizers. The core answers a plain
+register access at most 4 ``clk`` cycles after the request level rises (up
+to 3 to pass the synchronizer and 1 to serve) and a window fetch at most
+8 cycles after it (5.4 ns), since a fetch waits at most one cycle for the
+engine and needs three more for the macro. The acknowledge then passes two
+synchronizer flops and the ``reg_ack`` register, which takes three
+``reg_clk`` edges, or four when the first flop misses it. The resulting edge
+counts are given in the Interface Specification,
+section 3.2. With a host that answers in one cycle, the longest transfer
+from the edge that samples ``reg_req`` to the fall of ``reg_ack`` is
+5 + 2 + 4 = 11 ``reg_clk`` cycles, which is 55 ns.
+
+9 Scan and clock gating
+=======================
+
+Every flip-flop is a scan flop. No flop has an asynchronous reset, because
+the ASAP7 scan flop has none. Each lane has eight chains, with ``scan_in``
+on its west edge and ``scan_out`` on its east edge. The top has eight chains
+of its own, numbered 32 to 39, and chain 39 holds every ``reg_clk`` flop and
+no other. Top chains 8n to 8n + 7 are lane n's chains 0 to 7. The ASAP7 scan
+flop has only an inverted output, so each flop inverts the shifted bit and a
+chain of odd length returns its input inverted. The scan shift simulation
+checks every chain with that polarity. Chains are stitched by location after
+the first global placement. The RTL drives the lanes' ``scan_out`` and the
+top's ``scan_out[39:32]`` with 0 until then.
+
+Clock gates are ICG cells behind the ``msl_clock_gate`` wrapper, with their
+test enable on ``scan_en``. Pipeline data registers are gated by their stage
+valid, and stashes and holding registers by their write enable. Valid flops,
+R1 and the north pin registers are never gated, and neither is R9, which
+loads zeros whenever its valid is 0.
+Macro clocks are never gated either, because an ICGx1 cannot drive a macro
+clock pin within its slew limit (about 350 ps of slew at SS into 30 fF).
+
+10 Floorplan
+============
+
+10.1 Die
+--------
+
+The outline is a rectangle. From north to south it holds the top band and
+the four lanes, with a 12 um channel below the band and between neighbouring
+lanes. Strips of 16 um on the west and east edges hold the top's port
+buffers and the ``key_slot`` fan-out, with a tap in every row placed by the
+floorplan script, because the tap step leaves rows under 14 um beside a
+macro without one. The regions are listed in the next table, from north to
+south.
+
+================  ==============  ====================================================
+Region            Size (um)       Contents
+================  ==============  ====================================================
+Top band          307 x 175       9 macros, engine, register front end
+Channel           307 x 12        clock buffers, bus repeaters, distribution registers
+Lane 0 to lane 3  275 x 184 each  24 macros, about 62,000 cells each
+Channels (3)      307 x 12 each   between lanes
+South margin      307 x 1
+Die               307 x 960       175 + 4 x 12 + 4 x 184 + 1 = 960
+================  ==============  ====================================================
+
+The die is 16 + 275 + 16 = 307 um wide. Each lane sits directly east of the
+west strip, so its west pins face the top's key pins for that lane across
+16 um, and its east pins face the result pins likewise.
+
+10.2 Lane size
+--------------
+
+A lane is sized for 63% utilization, counted as synthesized cell area plus
+macro area over core area. The derivation in the next table uses a planned
+average of 0.152 um2 per cell, which the first synthesis will replace.
+
+========================  ============================  ==========
+Quantity                  Arithmetic                    Value
+========================  ============================  ==========
+Fold macros               8 x 16.72 x 84                11,236 um2
+Cuckoo macros             16 x 16.72 x 42               11,236 um2
+Macro area                                              22,472 um2
+Cell area (planned)       62,000 x 0.152                9,424 um2
+Core area at 63%          (22,472 + 9,424) / 0.63       50,629 um2
+Height                    168 (two 84 um rows) + 2 x 8  184 um
+Width                     50,629 / 184, rounded         275 um
+Utilization at 275 x 184  31,896 / 50,600               63.0%
+========================  ============================  ==========
+
+The width also follows from the columns. Eight macro columns of 16.72 um and
+four 20 um pin channels take 213.76 um, and the strips and gaps take the
+remaining 61.24 um. The lane's columns are given in the next table, west to
+east, in lane coordinates.
+
+=============  ================  =======================================================
+Column         x (um)            Contents
+=============  ================  =======================================================
+West strip     0 to 20.00        R1, fold hashes, fold stashes and their compares
+Fold pair A    20.00 to 73.44    way 0 bank 0 (MY), 20 um pin channel, way 0 bank 1 (R0)
+Gap            73.44 to 77.04    placement blockage
+Fold pair B    77.04 to 130.48   way 1 bank 0 (MY), 20 um pin channel, way 1 bank 1 (R0)
+Middle strip   130.48 to 150.48  R4, cuckoo hashes, cuckoo stash and its compare
+Cuckoo pair A  150.48 to 203.92  way 0 (MY), 20 um pin channel, way 1 (R0)
+Gap            203.92 to 207.52  placement blockage
+Cuckoo pair B  207.52 to 260.96  way 2 (MY), 20 um pin channel, way 3 (R0)
+East strip     260.96 to 275.00  R8, R9
+=============  ================  =======================================================
+
+The macro pins lie on one long edge, so a pair of macros in MY and R0 faces
+its pins into the channel between them, where the compares, the address and
+key copies and the hold buffers of the macro inputs sit. In the fold region
+the source table fills the north row (y 92 to 176) and the group table the
+south row (y 8 to 92). Each cuckoo way is one column of four 42 um banks,
+bank 0 at the north. The 8 um bands above and below the macros hold the
+north pin registers and routing. The east strip is 14 um wide, so the tap
+step serves its rows. The cuckoo pin channels are kept below 55% local
+density for R6.
+
+The lane's pins per edge are counted in the next table. Edge pins use M4 on
+the west and east edges and M5 on the north edge.
+
+=====  ===============================================  ====  =========  ==========
+Edge   Ports                                            Pins  Span (um)  Mean pitch
+=====  ===============================================  ====  =========  ==========
+West   ``key_*`` (277), ``key_slot``, ``scan_in[7:0]``  286   184        0.64 um
+East   ``res_*`` (30), ``scan_out[7:0]``                38    184        4.8 um
+North  ``wr_fold_*`` (141) over the fold region         141   130        0.92 um
+North  ``wr_cuckoo_*`` (78) over the cuckoo region      78    110        1.4 um
+North  ``clk`` (x = 137.5), ``rst_n``, ``scan_en``      3     20         6.7 um
+=====  ===============================================  ====  =========  ==========
+
+The densest edge uses one pin in 13 M4 tracks (0.048 um pitch).
+
+10.3 Top band
+-------------
+
+The top band holds the shadows as two facing pairs of stacked
+``fakeram7_256x256`` macros. The fold shadows (source over group, way 0 in MY
+and way 1 in R0) sit at x 18 to 104.5 above the lanes' fold regions, and the
+cuckoo shadows (ways 0 and 1 over ways 2 and 3) at x 184.5 to 271 above the
+cuckoo regions. The engine sits between the pairs with the register front
+end under the north pins, and the count macro sits at the east end
+(x 275 to 295.3). The write-bus registers and the per-lane reset
+distribution registers sit at the south edge of the band, directly above the
+lanes' bus pins. Counted over the band alone, 25,731 um2 of macros and about
+28,000 cells (4,256 um2 at the planned average) give 56% of 53,725 um2.
+
+10.4 Top pins
+-------------
+
+Every key group faces its lane, so the top's key and result wiring is one
+buffer long. The top's pins per edge are counted in the next table.
+
+=====  ================================================================  =======
+Edge   Ports                                                             Pins
+=====  ================================================================  =======
+West   per lane n, facing it: ``key{n}_*`` (277), ``scan_in[8n+7:8n]``   4 x 285
+West   middle channel (y 381 to 393): ``clk``, ``rst_n``, ``key_slot``,  4
+       ``scan_en``
+West   facing the band: ``scan_in[39:32]``                               8
+East   per lane n, facing it: ``res{n}_*`` (30), ``scan_out[8n+7:8n]``   4 x 38
+East   facing the band: ``scan_out[39:32]``                              8
+North  ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,              81
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+=====  ================================================================  =======
+
+The west edge thus carries 1,152 pins and the east edge 160.
+
+11 Clocking
+===========
+
+The top's ``clk`` tree starts at the west pin in the channel between lanes 1
+and 2. It runs east in that channel to x = 153.5, the column of the lanes'
+clock pins, and from there a trunk on M7 runs north to the top band and
+south to lane 3. The trunk's buffers sit in the channels, and each lane's
+``clk`` pin is driven from the channel above it. The band's registers and
+macros hang on a branch at the north end of the trunk. The top balances the
+four lane pins, counted with the lane's insertion delay from its timing
+view, against its own registers.
+
+Each lane builds its own tree from its north pin. In both levels the SRAM
+clock pins are taken off the tree builder's macro tree and hung on the
+register tree, so that macros and flops arrive together. No macro clock is
+gated. The ``reg_clk`` tree is local to the register front end under the
+north pins. In mode ``shift`` both clocks run at 10 ns.
+
+The clock-pin slew is at most 60 ps at the typical corner, and the registers
+on port paths lie within the port skew limit of sign-off (for ASAP7, 5% of
+the period or 30 ps of the mean arrival). Skew, insertion delay and
+clock-pin slew are measured on the final layouts by the project's own
+script, at every corner and mode.
+
+12 Power grid
+=============
+
+A lane uses M1 to M6. Its cell rails on M1 are doubled by M2 followpins at
+0.54 um pitch, M5 straps run north to south and connect to the macros' M4
+power pins, and M6 straps run east to west at a planned pitch of 5.4 um
+(20 rows). The M6 straps are the lane's supply pins. The top's own cell
+area (band, channels and strips) has the same M1, M2, M5 and M6 grid. The
+top adds M7 straps north to south, at a pitch of 14 um or less over the
+lanes, M8 straps east to west and M9 straps north to south. M7 joins every
+lane M6 pin where it crosses it, about 20 times along each pin. The top
+is fed from an assumed bump array on M9, given to sign-off as its power
+sources.
+
+The specification's static IR limit of 3% per rail is shared as 0.8% inside
+a lane and 2.2% in the top's grid, because the drops add. The lane's own
+analysis is fed at the points where the top's M7 straps cross its M6 pins,
+so that its share includes the drop along M6. The macro powers set for the
+IR analysis are those of the specification, and the next table adds them
+up.
+
+====================  ==  ========  ========  ========
+Macro                 mW  Per lane  Top band  Instance
+====================  ==  ========  ========  ========
+``fakeram_256x128``   8   8 (64)              256 mW
+``fakeram_256x64``    5   16 (80)             320 mW
+``fakeram7_256x256``  14            8 (112)   112 mW
+``fakeram7_2048x39``  6             1 (6)     6 mW
+Total                     144 mW    118 mW    694 mW
+====================  ==  ========  ========  ========
+
+A lane thus carries 144 mW of macro power on 0.0506 mm2. At the 0.7 V
+typical supply the shares are 5.6 mV in a lane and 15.4 mV in the top. An
+estimate with crossings 30 um apart gave about 5 mV of M6 drop over a fold
+macro. The drop along a uniformly loaded strap fed at both ends grows with
+the square of the feed spacing, so at 14 um it falls to about 1.1 mV, which
+leaves the rest of the lane's 5.6 mV to M1 to M5. Cell power comes from the
+workload run's activity and is not yet measured.
+
+13 Timing budgets
+=================
+
+13.1 Clocks and corners
+-----------------------
+
+The clocks of each mode are given in the next table. Setup is checked at SS
+and hold at SS and FF, with extracted parasitics and 5% OCV on cells and
+nets. Macros, which have only a typical view, carry a 10% derate.
+
+=====  ===========  ======  =========================  ===================
+Mode   Clock        Period  Uncertainty (setup, hold)  Note
+=====  ===========  ======  =========================  ===================
+func   ``clk``      678 ps  20 ps, 8 ps
+func   ``reg_clk``  5 ns    20 ps, 8 ps                asynchronous to clk
+shift  both         10 ns   20 ps, 8 ps                ``scan_en`` = 1
+=====  ===========  ======  =========================  ===================
+
+13.2 Reference of the port budgets
+----------------------------------
+
+Every port budget, at both levels, counts from the mean clock arrival at the
+registers on the port paths, which is the convention of the sign-off
+command. The insertion delay of the clock tree is therefore not part of any
+budget. The chip must align its clock to that arrival, so that the parser's
+launching registers and the replication engine's capturing registers see the
+same edge as the block's port registers. This is an integration requirement,
+and it stays an open point until the chip's clock plan confirms it. The
+insertion delay from the ``clk`` pin to that mean arrival is delivered in the
+timing views.
+
+13.3 Port budgets
+-----------------
+
+The top's port budgets are the specification's and are given in the next
+table. Minimum delays count from the same reference.
+
+==========================  ===========  ==========  ========  ==============================
+Ports                       Clock        Max         Min       Note
+==========================  ===========  ==========  ========  ==============================
+``key{n}_*``, ``key_slot``  ``clk``      250 ps in   0 ps in   from the parser
+``res{n}_*``                ``clk``      300 ps out  0 ps out  to the replication engine
+``reg_*``                   ``reg_clk``  2.5 ns      0 ns      each way
+``rst_n``, ``reg_rst_n``    none         678 ps      none      to the first synchronizer flop
+All, mode ``shift``         both         3 ns        0 ns      each way
+==========================  ===========  ==========  ========  ==============================
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The
+lane's budgets are the project's and hold in all four placements. They are
+given in the next table with their derivation.
+
+==========================  ==========  ========  ====================================================
+Lane ports                  Max         Min       Derivation
+==========================  ==========  ========  ====================================================
+``key_*`` but ``key_slot``  320 ps in   0 ps in   250 ps outside + 70 ps for the top's port buffer
+``key_slot``                450 ps in   0 ps in   250 ps outside + 200 ps of fan-out over up to 300 um
+``wr_*``, ``rst_n``         450 ps in   0 ps in   top register at the band's south edge, about 600 um
+                                                  to lane 3 with repeaters in the channels
+``res_*``                   370 ps out  0 ps out  300 ps outside + 70 ps for the top's port buffer
+All, mode ``shift``         3 ns        0 ns      each way
+==========================  ==========  ========  ====================================================
+
+13.4 Stage arithmetic
+---------------------
+
+A stage fits when its budget, 5% OCV on it, the 20 ps uncertainty and the
+capture setup fit in 678 ps. Capture setup is 50 ps at a macro and 25 ps at
+a scan flop, taken from the SS library for 20 to 40 ps slews, except at R6,
+whose LVT capture flops give 23 ps with slews near 20 ps. The sums are given
+in the next table.
+
+====================  =======  ======  ===  =====  ===  ==========
+Path                  Outside  Budget  OCV  Setup  Sum  Left
+====================  =======  ======  ===  =====  ===  ==========
+Key pins to R1        320      298     15   25     678  0
+``key_slot`` to R1    450      170     9    25     674  4
+``wr_*``, ``rst_n``   450      170     9    25     674  4
+R2, R5 (into macros)           520     26   50     616  62
+R3                             500     25   25     570  108
+R4, R8                         400     20   25     465  213
+R6                             490     25   23     558  120 (kept)
+R7                             450     23   25     518  160
+R9 to ``res_*``       370      270     14          674  4
+====================  =======  ======  ===  =====  ===  ==========
+
+Every sum includes the 20 ps uncertainty. R6 keeps its 120 ps only while its
+capture setup stays at or below 23.5 ps, so its capture flops are LVT and
+are driven by strong gates. The result chain is R9 (270 ps plus 14 ps OCV),
+the top's port buffer (70 ps), the output delay (300 ps) and the
+uncertainty (20 ps), 674 ps in all. R9's budget is counted from its own
+clock pin, and a 300 ps R9 would exceed the period by 27 ps.
+
+On the key inputs, a key may change at 0 ps after the reference while R1
+captures within the port skew limit of it. The key paths therefore need a
+minimum delay of at least the hold time, the 8 ps hold uncertainty and that
+skew, which the port buffers and, where needed, hold buffers give at FF.
+
+13.5 Crossings and flat timing
+------------------------------
+
+Every path between ``clk`` and ``reg_clk`` is bounded by a maximum delay of
+678 ps without clock latency, with no hold check (section 8). The
+asynchronous reset inputs are bounded the same way to their first
+synchronizer flop. The lane is signed off alone with the budgets above, then
+the top with the lane's abstract and timing views, and then the project's
+own flat timing script times both levels together with extracted parasitics
+in all four placements, at SS and FF.
+
+14 Verification
+===============
+
+The reference model (Python) implements the hashes, the result rules and
+the engine steps of this plan and is the testbench's reference. Two small
+models check the register-port handshake with each reset alone in every
+phase, and the order of table writes against the lookups in flight. The
+self-checking testbench drives all four lanes at full rate with slots and
+reports ``FIGURE lookups_per_kcycle`` (3,875 expected at 31 of 32 cycles)
+and ``FIGURE latency_cycles`` (9) from the workload run. Sign-off runs per
+level with the ``signoff`` command, and the project's own scripts cover the
+scan shift simulation, the four-state simulation after reset, flat timing,
+clock slew and the floorplan check. None of these has run yet. All figures
+in this plan are planned values.
