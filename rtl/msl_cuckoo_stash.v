@@ -39,8 +39,8 @@ module msl_cuckoo_stash #(
       wire        entry_write;
       wire        entry_clock;
       reg         valid;
-      // The whole word is kept, parity and flags included, although the
-      // lookup reads only the key and the replication index.
+      // The entry holds the whole word. The lookup reads neither parity nor
+      // flags, so synthesis drops those bits until a reader is added.
       /* verilator lint_off UNUSEDSIGNAL */
       reg         parity;
       reg  [61:0] data;
