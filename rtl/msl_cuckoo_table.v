@@ -20,7 +20,6 @@ module msl_cuckoo_table #(
   input  wire [1:0]  write_way,
   input  wire [9:0]  write_index,
   input  wire [63:0] write_data,
-  input  wire        commit,
 
   input  wire        clear_write,
   input  wire [7:0]  clear_row,
@@ -34,23 +33,29 @@ module msl_cuckoo_table #(
   // ==========================================================================
 
   // Loaded from the pin registers while the slot is in R1 and written when
-  // the same slot is in R4, so that every lane writes on one edge. The word
-  // is cleared by reset and nothing is loaded while the tables are cleared,
-  // so the clear sweep writes it to the banks without a mask.
-  reg         hold_valid;
+  // the same slot is in R4, so that every lane writes on one edge. A slot
+  // without a cuckoo write leaves the word alone, so an idle slot behind a
+  // write cannot drop it, and a second slot right after a write repeats it.
+  // The word is cleared by reset and nothing is loaded while the tables are
+  // cleared, so the clear sweep writes it to the banks without a mask.
   reg         hold_stash;
   reg  [1:0]  hold_way;
   reg  [9:0]  hold_index;
   reg  [63:0] hold_data;
+  reg         r2_commit;
+  reg         r3_commit;
+  reg         r4_commit;
   wire        hold_clock;
 
   always @(posedge clk) begin
     if (reset) begin
-      hold_valid <= 1'b0;
-    end else if (load) begin
-      hold_valid <= 1'b1;
-    end else if (commit) begin
-      hold_valid <= 1'b0;
+      r2_commit <= 1'b0;
+      r3_commit <= 1'b0;
+      r4_commit <= 1'b0;
+    end else begin
+      r2_commit <= load;
+      r3_commit <= r2_commit;
+      r4_commit <= r3_commit;
     end
   end
 
@@ -77,8 +82,8 @@ module msl_cuckoo_table #(
   wire [3:0]  commit_bank;
   wire [3:0]  commit_way;
 
-  assign commit_table = commit & hold_valid & ~hold_stash;
-  assign commit_stash = commit & hold_valid & hold_stash;
+  assign commit_table = r4_commit & ~hold_stash;
+  assign commit_stash = r4_commit & hold_stash;
 
   assign commit_way[0] = commit_table & (hold_way == 2'd0);
   assign commit_way[1] = commit_table & (hold_way == 2'd1);

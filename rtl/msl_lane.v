@@ -68,6 +68,7 @@ module msl_lane #(
 
   reg          r1_valid;
   reg          r1_slot;
+  reg          r1_cleared;
   reg  [11:0]  r1_vlan;
   reg  [127:0] r1_source;
   reg  [127:0] r1_group;
@@ -75,13 +76,17 @@ module msl_lane #(
   reg  [127:0] r1_group_stash;
   reg  [7:0]   r1_tag;
 
+  // A key is answered as cleared when the sweep was running in its pin
+  // cycle, so keys from the first cycle after the sweep are looked up.
   always @(posedge clk) begin
     if (reset) begin
-      r1_valid <= 1'b0;
-      r1_slot  <= 1'b0;
+      r1_valid   <= 1'b0;
+      r1_slot    <= 1'b0;
+      r1_cleared <= 1'b1;
     end else begin
-      r1_valid <= key_valid;
-      r1_slot  <= key_slot;
+      r1_valid   <= key_valid;
+      r1_slot    <= key_slot;
+      r1_cleared <= clearing;
     end
   end
 
@@ -130,8 +135,8 @@ module msl_lane #(
   // Lookup and write requests
   // ==========================================================================
 
-  // A key in an update slot is not looked up, and writes arriving during the
-  // clear sweep are dropped.
+  // A key in an update slot is not looked up, and writes that arrive during
+  // the clear sweep are dropped.
   wire         r1_lookup;
   wire         fold_write;
   wire         source_write;
@@ -139,11 +144,11 @@ module msl_lane #(
   wire         cuckoo_load;
   wire [127:0] fold_macro_data;
 
-  assign r1_lookup    = r1_valid & ~r1_slot & ~clearing;
-  assign fold_write   = r1_slot & fold_write_enable & ~clearing;
+  assign r1_lookup    = r1_valid & ~r1_slot & ~r1_cleared;
+  assign fold_write   = r1_slot & fold_write_enable & ~r1_cleared;
   assign source_write = fold_write & ~fold_write_table;
   assign group_write  = fold_write & fold_write_table;
-  assign cuckoo_load  = r1_slot & cuckoo_write_enable & ~clearing;
+  assign cuckoo_load  = r1_slot & cuckoo_write_enable & ~r1_cleared;
 
   assign fold_macro_data = {128{~clear_write}} & fold_write_data;
 
@@ -229,7 +234,7 @@ module msl_lane #(
   always @(posedge r2_clock) begin
     r2_vlan    <= r1_vlan;
     r2_tag     <= r1_tag;
-    r2_cleared <= clearing;
+    r2_cleared <= r1_cleared;
   end
 
   reg         r3_valid;
@@ -319,7 +324,6 @@ module msl_lane #(
     .write_way       (cuckoo_write_way),
     .write_index     (cuckoo_write_index),
     .write_data      (cuckoo_write_data),
-    .commit          (r4_slot),
     .clear_write     (clear_write),
     .clear_row       (clear_row),
     .hit             (cuckoo_hit),

@@ -75,8 +75,12 @@ module msl_lane_result (
   // ==========================================================================
 
   // Outputs return to zero on the edge after the last result, so the gate
-  // stays open for one cycle more than the result.
+  // stays open for one cycle more than the result. A reset drops the result
+  // in R8 together with its valid.
+  wire output_valid;
   wire output_clock;
+
+  assign output_valid = r8_valid & ~reset;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -94,10 +98,10 @@ module msl_lane_result (
   );
 
   always @(posedge output_clock) begin
-    res_tag    <= {8{r8_valid}} & r8_tag;
-    res_hit    <= r8_valid & r8_hit;
-    res_index  <= {16{r8_valid}} & r8_index;
-    res_status <= {4{r8_valid}} & r8_status;
+    res_tag    <= {8{output_valid}} & r8_tag;
+    res_hit    <= output_valid & r8_hit;
+    res_index  <= {16{output_valid}} & r8_index;
+    res_status <= {4{output_valid}} & r8_status;
   end
 
 endmodule
