@@ -45,7 +45,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 
 msl_lane_SOURCES    := $(sort $(wildcard rtl/msl_lane*.v rtl/msl_fold*.v rtl/msl_cuckoo*.v) \
-                         rtl/msl_sram_256x128.v rtl/msl_sram_256x64.v rtl/msl_clock_gate.v rtl/msl_sync.v)
+                         rtl/msl_sram_256x128.v rtl/msl_sram_256x64.v rtl/msl_clock_gate.v)
 msl_lane_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 msl_lane_BLACKBOXES :=
 
