@@ -5,9 +5,13 @@
 
 # Netlist or saved stage, then constraints and wire values
 proc open_stage {input} {
-  global block_name macros dont_use sdc_file
+  global block_name macros dont_use sdc_file block_views
   read_physical $macros
   read_timing SS $macros
+  foreach {lef lib} $block_views {
+    read_lef $lef
+    read_liberty $lib
+  }
   if {[file extension $input] == ".v"} {
     read_verilog $input
     link_design $block_name

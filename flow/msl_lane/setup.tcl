@@ -29,6 +29,7 @@ file mkdir $report_dir
 set macros          {fakeram_256x128 fakeram_256x64}
 set fold_master     fakeram_256x128
 set cuckoo_master   fakeram_256x64
+set block_views     {}
 
 # Floorplan (um)
 set target_utilization 0.63
