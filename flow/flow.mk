@@ -29,7 +29,7 @@ input_route  := 4_cts
 input_finish := 5_route
 
 # The top places the lane's abstract.
-msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef
+msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib
 
 # $(call run_stage,block,script,log): one session of the layout tool
 run_stage = \
@@ -45,7 +45,7 @@ picture = \
   $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/$(2)_picture.log 2>&1
 
 msl_lane_PICTURE_LEFS := fakeram_256x128 fakeram_256x64
-msl_top_PICTURE_LEFS  := fakeram7_256x256 fakeram7_2048x39 $(abspath $(msl_top_VIEWS))
+msl_top_PICTURE_LEFS  := fakeram7_256x256 fakeram7_2048x39 $(abspath $(BUILD)/msl_lane/views/msl_lane.lef)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -87,7 +87,7 @@ $(BUILD)/msl_lane/views/msl_lane.stamp: FORCE $(BUILD)/msl_lane/$(LANE_VIEW_SOUR
 	$(call write_stamp,$(BUILD)/msl_lane/$(LANE_VIEW_SOURCE).odb flow/msl_lane/setup.tcl flow/msl_lane/views.tcl \
 	  $(FLOW_LIB), $(TOOL_VERSIONS) source=$(LANE_VIEW_SOURCE))
 
-$(BUILD)/msl_lane/views/msl_lane.lef: $(BUILD)/msl_lane/views/msl_lane.stamp
+$(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib &: $(BUILD)/msl_lane/views/msl_lane.stamp
 	@echo "views of msl_lane from $(LANE_VIEW_SOURCE)"
 	@mkdir -p $(@D)
 	@VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_CORNER=SS $(call run_stage,msl_lane,views,views_SS)
