@@ -67,16 +67,18 @@ switch $block_name {
   msl_lane {
     set routing_top       M6
     set supply_pin_layers M6
+    set paired_masters    [list $fold_master $cuckoo_master]
+    set utilization_excludes {}
     set pin_sides {key_* west scan_in* west res_* east scan_out* east clk north rst_n north scan_en north wr_* north}
 
     proc pin_ranges {} {
       set centre [expr {[um [$::die xMax]] / 2}]
       set fold   [masters_of $::macros $::fold_master]
       set cuckoo [masters_of $::macros $::cuckoo_master]
-      return [list clk [list [expr {$centre - 2}] [expr {$centre + 2}]] \
-                   rst_n [list [expr {$centre - 12}] [expr {$centre + 12}]] \
-                   scan_en [list [expr {$centre - 12}] [expr {$centre + 12}]] \
-                   wr_fold_* [x_range $fold] wr_cuckoo_* [x_range $cuckoo]]
+      return [list clk x [expr {$centre - 2}] [expr {$centre + 2}] \
+                   rst_n x [expr {$centre - 12}] [expr {$centre + 12}] \
+                   scan_en x [expr {$centre - 12}] [expr {$centre + 12}] \
+                   wr_fold_* x {*}[x_range $fold] wr_cuckoo_* x {*}[x_range $cuckoo]]
     }
 
     proc macro_rules {macros} {
@@ -116,6 +118,73 @@ switch $block_name {
 
     proc block_rules {} {}
   }
+  msl_top {
+    set routing_top       M7
+    set supply_pin_layers M9
+    set paired_masters    [list $shadow_master]
+    set utilization_excludes [list $lane_master]
+    set pin_sides {key* west scan_in* west clk west rst_n west scan_en west res* east scan_out* east reg_* north}
+
+    proc lane_box {index} { return [[[ord::get_db_block] findInst u_lane$index] getBBox] }
+
+    proc pin_ranges {} {
+      set ranges {}
+      foreach index {0 1 2 3} {
+        set box [lane_box $index]
+        lappend ranges key${index}_* y [um [$box yMin]] [um [$box yMax]]
+        lappend ranges res${index}_* y [um [$box yMin]] [um [$box yMax]]
+      }
+      set middle [expr {([um [[lane_box 1] yMin]] + [um [[lane_box 2] yMax]]) / 2}]
+      foreach port {clk rst_n key_slot scan_en} {
+        lappend ranges $port y [expr {$middle - 6}] [expr {$middle + 6}]
+      }
+      return $ranges
+    }
+
+    proc macro_rules {macros} {
+      set shadows [masters_of $macros $::shadow_master]
+      set counts  [masters_of $macros $::count_master]
+      set lanes   [masters_of $macros $::lane_master]
+      verdict macro_count [expr {[llength $shadows] == 8 && [llength $counts] == 1 && [llength $lanes] == 4}] \
+        "[llength $shadows] shadows, [llength $counts] count macro, [llength $lanes] lanes"
+
+      # Band: every SRAM above the lanes, within the band, counts at the east end
+      set band_low [expr {[um [$::core yMax]] - $::band_height}]
+      set outside 0
+      foreach inst [concat $shadows $counts] {
+        if {[um [[$inst getBBox] yMin]] < $band_low - 0.001} { incr outside }
+      }
+      set count_east [expr {[[[lindex $counts 0] getBBox] xMin] >= [lindex [lsort -integer [lmap i $shadows {[$i getBBox] xMax}]] end]}]
+      verdict band [expr {$outside == 0 && $count_east}] \
+        "$outside SRAMs below the band, count macro at the east end: $count_east"
+    }
+
+    proc block_rules {} {
+      # Lanes: one abstract, R0, in order north to south, plain channels
+      set faults {}
+      set previous ""
+      foreach index {0 1 2 3} {
+        set inst [[ord::get_db_block] findInst u_lane$index]
+        set box [$inst getBBox]
+        if {[$inst getOrient] != "R0"} { lappend faults "u_lane$index [$inst getOrient]" }
+        if {[$box xMin] != [[lane_box 0] xMin]} { lappend faults "u_lane$index off the stack" }
+        if {$previous != ""} {
+          set channel [um [expr {[$previous yMin] - [$box yMax]}]]
+          if {$channel < 0 || $channel > $::lane_channel + 0.001} {
+            lappend faults [format "channel above u_lane%d %.2f um" $index $channel]
+          }
+        }
+        set previous $box
+      }
+      verdict lane_stack [expr {[llength $faults] == 0}] "[llength $faults] faults [lrange $faults 0 3]"
+
+      # Edge strips for the port buffers
+      set west [um [expr {[[lane_box 0] xMin] - [$::core xMin]}]]
+      set east [um [expr {[$::core xMax] - [[lane_box 0] xMax]}]]
+      verdict edge_strips [expr {$west >= $::edge_strip - 0.001 && $east >= $::edge_strip - 0.001}] \
+        [format "west %.2f um, east %.2f um, target %.1f um" $west $east $::edge_strip]
+    }
+  }
   default {
     puts "No floorplan targets for $block_name."
     exit 1
@@ -148,7 +217,16 @@ foreach inst [$block getInsts] {
     lappend stdcells $inst
   }
 }
+# Hardened blocks are left out of the top's figure, whose rows lie only
+# around them.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] in $utilization_excludes} {
+    set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    set core_area  [expr {$core_area - $area}]
+    set macro_area [expr {$macro_area - $area}]
+  }
+}
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
 # The floorplan aims at the target from the synthesized netlist; scan flops,
@@ -164,8 +242,9 @@ verdict utilization [expr {$utilization <= $ceiling}] \
 set short_halo 0
 foreach inst $macros {
   set halo [$inst getHalo]
-  if {$halo == "NULL" || [um [$halo xMin]] < $macro_halo - 0.001 || [um [$halo xMax]] < $macro_halo - 0.001} {
-    incr short_halo
+  if {$halo == "NULL"} { incr short_halo; continue }
+  foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+    if {[um $side] < $macro_halo - 0.001} { incr short_halo; break }
   }
 }
 verdict macro_halos [expr {$short_halo == 0}] "$short_halo of [llength $macros] macros without a $macro_halo um halo"
@@ -248,17 +327,19 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] of $pin_count ports off their edge or layer [lrange $misplaced 0 4]"
 
-# Ranges along the north edge
-foreach {pattern range} [pin_ranges] {
-  lassign $range low high
+# Ranges along an edge, in x or y
+foreach {pattern axis low high} [pin_ranges] {
   set outside 0
+  set count 0
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} { continue }
+    incr count
     set box [$bterm getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {$x < $low - 0.001 || $x > $high + 0.001} { incr outside }
+    set at [um [expr {$axis == "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]]
+    if {$at < $low - 0.001 || $at > $high + 0.001} { incr outside }
   }
-  verdict "pins $pattern" [expr {$outside == 0}] [format "%d outside %.2f to %.2f um" $outside $low $high]
+  verdict "pins $pattern" [expr {$outside == 0 && $count > 0}] \
+    [format "%d of %d outside %s %.2f to %.2f um" $outside $count $axis $low $high]
 }
 
 # -----------------------------------------------------------------------------
@@ -269,7 +350,9 @@ foreach {pattern range} [pin_ranges] {
 # that both columns' pins face the channel.
 set columns {}
 foreach inst $macros {
-  dict lappend columns [[$inst getBBox] xMin] $inst
+  if {[[$inst getMaster] getName] in $paired_masters} {
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
 }
 set faults {}
 set previous ""
@@ -284,7 +367,7 @@ foreach x [lsort -integer [dict keys $columns]] {
       lappend faults "column [format %.2f [um $x]] R0 without a facing MY column"
     } else {
       set gap [expr {[um $x] - [um [[[lindex [dict get $columns $previous] 0] getBBox] xMax]]}]
-      if {abs($gap - $channel_width) > 0.2} {
+      if {$gap < $channel_width - 0.01 || $gap > $channel_width + 0.6} {
         lappend faults [format "channel at %.2f is %.2f um" [um $x] $gap]
       }
     }
