@@ -44,10 +44,10 @@ synth_settings = $(SYNTH_VERSION) effort=$(SYNTH_EFFORT) libs=$(notdir $(SS_CELL
 # Lint
 # ----------------------------------------------------------------------------
 
-# $(call lint_command,top,sources,black boxes)
+# $(call lint_command,top,sources)
 lint_command = \
   $(SYNTH_TOOL) lint --rules chip --threads $(THREADS) --top $(1) \
-    --ours tools/lint_cells.v --empty-blackboxes $(addprefix --blackbox ,$(3)) $(2)
+    --ours tools/lint_cells.v --empty-blackboxes $(2)
 
 # ----------------------------------------------------------------------------
 # Place and route, simulation
