@@ -105,8 +105,12 @@ $(foreach block,$(BLOCKS),$(eval $(call synth_rules,$(block))))
 .PHONY: lint $(addprefix lint-,$(BLOCKS))
 lint: $(addprefix lint-,$(BLOCKS))
 
+# Lint reads the whole RTL under each level, hardened blocks included.
+msl_lane_LINT_SOURCES := $(msl_lane_SOURCES)
+msl_top_LINT_SOURCES  := $(sort $(msl_top_SOURCES) $(msl_lane_SOURCES))
+
 $(addprefix lint-,$(BLOCKS)): lint-%:
-	$(call lint_command,$*,$($*_SOURCES),$($*_BLACKBOXES))
+	$(call lint_command,$*,$($*_LINT_SOURCES))
 
 # ----------------------------------------------------------------------------
 # Equivalence
