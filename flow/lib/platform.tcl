@@ -24,19 +24,24 @@ proc read_physical {macros} {
   }
 }
 
-# Liberty of one corner (SS, TT or FF), all three thresholds
-proc read_timing {corner macros} {
+# Liberty of each corner (SS, TT or FF), all three thresholds
+proc read_timing {corners macros} {
   global library_dir voltage_flavors
-  foreach flavor $voltage_flavors {
-    set vt [string map {R RVT L LVT SL SLVT} $flavor]
-    foreach family {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*] 0]
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    foreach flavor $voltage_flavors {
+      set vt [string map {R RVT L LVT SL SLVT} $flavor]
+      foreach family {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$option [lindex [glob $library_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*] 0]
+      }
+      read_liberty {*}$option $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  # The SRAM views are typical only, whatever the corner.
-  foreach macro $macros {
-    read_liberty $library_dir/$macro.lib
+    # The SRAM views are typical only, whatever the corner.
+    foreach macro $macros {
+      read_liberty {*}$option $library_dir/$macro.lib
+    }
   }
 }
 

@@ -4,13 +4,16 @@
 # -----------------------------------------------------------------------------
 
 # Netlist or saved stage, then constraints and wire values
-proc open_stage {input} {
+proc open_stage {input {corners SS}} {
   global block_name macros dont_use sdc_file block_views
   read_physical $macros
-  read_timing SS $macros
+  read_timing $corners $macros
   foreach {lef lib} $block_views {
     read_lef $lef
-    read_liberty $lib
+    foreach corner $corners {
+      set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      read_liberty {*}$option [string map [list _SS.lib _$corner.lib] $lib]
+    }
   }
   if {[file extension $input] == ".v"} {
     read_verilog $input
