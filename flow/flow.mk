@@ -8,23 +8,26 @@
 OPENROAD ?= openroad
 
 FLOW_LIB     := $(wildcard flow/lib/*.tcl)
-FLOW_STAGES  := floorplan place cts route finish
+FLOW_STAGES  := floorplan place cts grt route finish
 
 # Stage outputs, inputs and scripts
 stage_floorplan := 2_floorplan
 stage_place     := 3_place
 stage_cts       := 4_cts
+stage_grt       := 5_1_grt
 stage_route     := 5_route
 stage_finish    := 6_final
 
 script_floorplan := floorplan pdn
 script_place     := place
 script_cts       := clock
+script_grt       := route
 script_route     := route
 script_finish    := finish
 
 input_place  := 2_floorplan
 input_cts    := 3_place
+input_grt    := 4_cts
 input_route  := 4_cts
 input_finish := 5_route
 
