@@ -117,12 +117,14 @@ $(addprefix lint-,$(BLOCKS)): lint-%:
 # ----------------------------------------------------------------------------
 
 # The checker wants a real folder (build is a link) with its inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/synth/equiv-$(1)
+# EQUIV_NETLIST may name a later netlist of the lane, such as the layout's.
+EQUIV_DIR     = $(realpath $(BUILD))/synth/equiv-$(1)
+EQUIV_NETLIST ?= $(SYNTH_DIR)/msl_lane/1_synth.v
 
 .PHONY: equiv-msl_lane
-equiv-msl_lane: $(SYNTH_DIR)/msl_lane/1_synth.v
-	@echo "equivalence of $< in $(call EQUIV_DIR,msl_lane)"
-	@$(call equiv_prepare,msl_lane,$(SYNTH_DIR)/msl_lane/1_synth.v,$(SYNTH_DIR)/msl_lane/1_synth.stages,$(call EQUIV_DIR,msl_lane))
+equiv-msl_lane: $(EQUIV_NETLIST) $(SYNTH_DIR)/msl_lane/1_synth.v
+	@echo "equivalence of $(EQUIV_NETLIST) in $(call EQUIV_DIR,msl_lane)"
+	@$(call equiv_prepare,msl_lane,$(EQUIV_NETLIST),$(SYNTH_DIR)/msl_lane/1_synth.stages,$(call EQUIV_DIR,msl_lane))
 	@cd $(call EQUIV_DIR,msl_lane) && $(call equiv_command,$(CURDIR)/tools/msl_lane.equiv.yaml,equiv.log) \
 	  || { tail -20 $(call EQUIV_DIR,msl_lane)/equiv.log; exit 1; }
 	@tail -3 $(call EQUIV_DIR,msl_lane)/equiv.log
@@ -131,7 +133,9 @@ equiv-msl_lane: $(SYNTH_DIR)/msl_lane/1_synth.v
 # Early sign-off of the constraints on the synthesized netlists
 # ----------------------------------------------------------------------------
 
-.PHONY: $(addprefix early-,$(BLOCKS))
+.PHONY: early $(addprefix early-,$(BLOCKS))
+early: $(addprefix early-,$(BLOCKS))
+
 $(addprefix early-,$(BLOCKS)): early-%: $(SYNTH_DIR)/%/1_synth.v
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early
 
