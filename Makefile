@@ -117,17 +117,24 @@ $(addprefix lint-,$(BLOCKS)): lint-%:
 # ----------------------------------------------------------------------------
 
 # The checker wants a real folder (build is a link) with its inputs one level below.
-# EQUIV_NETLIST may name a later netlist of the lane, such as the layout's.
-EQUIV_DIR     = $(realpath $(BUILD))/synth/equiv-$(1)
-EQUIV_NETLIST ?= $(SYNTH_DIR)/msl_lane/1_synth.v
+# <level>_NETLIST may name a later netlist of a level, such as the layout's.
+EQUIV_DIR = $(realpath $(BUILD))/synth/equiv-$(1)
 
-.PHONY: equiv-msl_lane
-equiv-msl_lane: $(EQUIV_NETLIST) $(SYNTH_DIR)/msl_lane/1_synth.v
-	@echo "equivalence of $(EQUIV_NETLIST) in $(call EQUIV_DIR,msl_lane)"
-	@$(call equiv_prepare,msl_lane,$(EQUIV_NETLIST),$(SYNTH_DIR)/msl_lane/1_synth.stages,$(call EQUIV_DIR,msl_lane))
-	@cd $(call EQUIV_DIR,msl_lane) && $(call equiv_command,$(CURDIR)/tools/msl_lane.equiv.yaml,equiv.log) \
-	  || { tail -20 $(call EQUIV_DIR,msl_lane)/equiv.log; exit 1; }
-	@tail -3 $(call EQUIV_DIR,msl_lane)/equiv.log
+.PHONY: equiv $(addprefix equiv-,$(BLOCKS))
+equiv: $(addprefix equiv-,$(BLOCKS))
+
+define equiv_rules
+$(1)_NETLIST ?= $(SYNTH_DIR)/$(1)/1_synth.v
+
+equiv-$(1): $$($(1)_NETLIST) $(SYNTH_DIR)/$(1)/1_synth.v
+	@echo "equivalence of $$($(1)_NETLIST) in $$(call EQUIV_DIR,$(1))"
+	@$$(call equiv_prepare,$(1),$$($(1)_NETLIST),$(SYNTH_DIR)/$(1)/1_synth.stages,$$(call EQUIV_DIR,$(1)))
+	@cd $$(call EQUIV_DIR,$(1)) && $$(call equiv_command,$(CURDIR)/tools/$(1).equiv.yaml,equiv.log) \
+	  || { tail -20 $$(call EQUIV_DIR,$(1))/equiv.log; exit 1; }
+	@tail -1 $$(call EQUIV_DIR,$(1))/equiv.log
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call equiv_rules,$(block))))
 
 # ----------------------------------------------------------------------------
 # Early sign-off of the constraints on the synthesized netlists
