@@ -3,7 +3,7 @@
 # Tool names and command lines for make
 # ----------------------------------------------------------------------------
 
-THREADS          ?= 4
+THREADS          := 4
 
 SYNTH_TOOL       := gatesyn
 PNR_TOOL         := laypnr
