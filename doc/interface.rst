@@ -163,42 +163,47 @@ of ``reg_clk``. A transfer has four phases:
 
 1. The host drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
    ``reg_req``. It keeps all four stable until it sees ``reg_ack`` = 1.
-2. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is 1. A write has taken effect when ``reg_ack`` rises, so any
-   later request sees it.
+2. The block raises ``reg_ack``. For a read, ``reg_rdata`` holds the
+   register's value while ``reg_ack`` is 1, and for a write it holds 0. A
+   write has taken effect when ``reg_ack`` rises, so any later request sees
+   it.
 3. The host drops ``reg_req``.
-4. The block drops ``reg_ack``. The host may raise the next request once it
-   has seen ``reg_ack`` = 0.
+4. The block drops ``reg_ack`` on the edge that samples ``reg_req`` = 0. The
+   host may raise the next request once it has seen ``reg_ack`` = 0.
 
-``reg_rdata`` is 0 whenever ``reg_ack`` is 0, and also during the
-acknowledge of a write. Dropping ``reg_req`` or changing the request fields
+``reg_rdata`` keeps the value of the last acknowledge until the next one and
+is 0 after ``reg_rst_n``. Dropping ``reg_req`` or changing the request fields
 before ``reg_ack`` rises is a protocol error with no defined outcome. No
-request is acknowledged while either reset is active (section 6).
+request is launched while the core is in reset, and none is acknowledged
+while the register port is in reset (section 6).
 
 3.2 Timing
 ----------
 
 The block answers within the edge counts in the next table. Edge A is the
-first ``reg_clk`` edge that samples ``reg_req`` = 1 for a transfer, and edge D
-the first edge that samples ``reg_req`` = 0 after ``reg_ack`` rose. "After
-edge A + 3" means that the output changes on that edge and is valid from
-there on.
+edge that launches a transfer, which is the first ``reg_clk`` edge that
+samples ``reg_req`` = 1 while the front end is idle, the previous answer has
+fallen and the core is out of reset. Edge D is the first edge that samples
+``reg_req`` = 0 after ``reg_ack`` rose. "After edge A + 3" means that the
+output changes on that edge and is valid from there on.
 
-==================================  ============================  ================  ===========================================
-Event                               Earliest                      Latest            Note
-==================================  ============================  ================  ===========================================
-``reg_ack`` rises, plain register   after edge A + 3              after edge A + 4  All registers but a WIN_INDEX write
-``reg_ack`` rises, WIN_INDEX write  after edge A + 3              after edge A + 5  The entry is fetched before the acknowledge
-``reg_ack`` falls                   after edge D + 3              after edge D + 4
-Next ``reg_req`` sampled            edge after ``reg_ack`` falls                    Any request fields
-==================================  ============================  ================  ===========================================
+==================================  ==================================================  ================  ==========================================
+Event                               Earliest                                            Latest            Note
+==================================  ==================================================  ================  ==========================================
+``reg_ack`` rises, plain register   after edge A + 3                                    after edge A + 4  Every access but a WIN_INDEX write
+``reg_ack`` rises, WIN_INDEX write  after edge A + 4                                    after edge A + 5  With the engine idle or waiting for a slot
+                                                                                                          (section 4.5)
+``reg_ack`` falls                   after edge D                                        after edge D
+Next transfer launched              first edge sampling reg_req = 1 after reg_ack fell  one edge later    While the previous answer clears
+==================================  ==================================================  ================  ==========================================
 
 The spread of one edge comes from the synchronizers between ``reg_clk`` and
-``clk``. With a host that answers each phase in one cycle, a transfer takes
-at most 11 ``reg_clk`` cycles (55 ns) from edge A to the fall of ``reg_ack``.
-A request that arrives while the core is in reset is held and served after
-the core leaves reset. The registers are served normally while the tables
-clear after reset.
+``clk``. With a host that answers each phase in one cycle, a transfer is
+complete, with its answer cleared in both domains, 9 ``reg_clk`` cycles
+(45 ns) after edge A. A request raised while the core is in reset waits and
+is launched after the core leaves reset. The registers are served normally
+while the tables clear after reset, but a window fetch waits then
+(section 4.5).
 
 4 Register map
 ==============
@@ -302,11 +307,16 @@ Space  Content            Entry                            Data
 =====  =================  ===============================  =========================================================
 
 The window reads the top's shadows, counts and stash copies, not the lanes.
-When busy is 0 they equal every lane's tables. A fetch is served in a cycle
-between the engine's own accesses, so it waits at most one cycle for the
-engine. During a command it returns the shadow as it stands at that cycle,
-which may be an intermediate state of the command (section 8). While the top
-clears its tables after reset, a fetch returns zeros.
+When busy is 0 they equal every lane's tables. A fetch uses the engine's
+shadow ports, so it starts only while the engine is idle or waits for a slot
+with a write on the bus. While the engine plans a command (at most 1,400
+cycles) or clears its tables after reset (2,048 cycles), the fetch waits, and
+its acknowledge comes later than section 3.2 gives. During a command a fetch
+returns the shadow as it stands then. The engine writes a shadow when it puts
+the matching write on the bus, before that write's slot, so the window may
+lead the lanes by one write and may show an intermediate state of the command
+(section 8). A fetch that waited for the clearing returns the cleared entry,
+which is zero.
 
 5 Commands
 ==========
@@ -322,14 +332,15 @@ code 7 may be before the host's next read. The host polls STATUS until busy is 0
 RESULT_LOC. A refused command changes nothing but the refused flag, so a host
 that may write COMMAND while busy checks refused.
 
-Planning a command takes at most 1,024 cycles, and an insert then makes at
-most seven table writes (two fold entries and five cuckoo writes) and a delete
-at most three, one per slot. With a slot every 32nd cycle a command completes
-within 1,300 cycles. Without slots the writes wait and busy stays 1. busy
-falls six cycles after the slot of the last write, when that write is
-committed in every lane, so every key on the pins after the cycle in which
-busy falls sees the whole command. The step order, the allocation order and
-the cuckoo search are given in the Design Plan, section 5.
+Planning a command takes at most 1,400 cycles at S = 20, most of it in the
+cuckoo path search. An insert then makes at most seven table writes (two fold
+entries and five cuckoo writes) and a delete at most three, one per slot.
+With a slot every 32nd cycle a command completes within 1,700 cycles. Without
+slots the writes wait and busy stays 1. busy falls 14 cycles after the slot
+of the last write, which has then been committed in every lane for nine
+cycles, so every key on the pins after the cycle in which busy falls sees the
+whole command. The step order, the allocation order and the cuckoo search
+are given in the Design Plan, section 5.
 
 5.2 Result codes
 ----------------
@@ -357,8 +368,8 @@ Code  Name               Meaning
                          most 4,096 + 2S keys are stored
 ====  =================  ======================================================================
 
-The checks are made in the order 7, 4, then the search, then 1 or 3, 5, 8
-and 6, and the first that applies gives the code.
+The checks are made in the order 7, 4, then the search, which gives 1 or 3,
+then 5, 6 and 8, and the first that applies gives the code.
 
 6 Resets seen at the ports
 ==========================
@@ -381,24 +392,27 @@ Cycle j' is defined alike for the rise.
 Cycle               Effect
 ==================  ================================================================
 j - 5 onwards       Keys are dropped, with no result, until keys are accepted again
-j + 2 onwards       The engine abandons its command and ignores key_slot. Every
+j + 3 onwards       The engine abandons its command and ignores key_slot. Every
                     register takes its reset value, and the write bus goes idle
 up to j + 3         Results are normal. They belong to keys of cycle j - 6 and
                     earlier
 j + 4 onwards       res_valid and every result output are 0 until results of
                     accepted keys arrive
 up to j' + 2        Keys are not accepted
-j' + 1 onwards      The top clears its tables for 2,048 cycles with busy 1 and ready
+j' + 2 onwards      The top clears its tables for 2,048 cycles with busy 1 and ready
                     0. COMMAND writes are refused
 j' + 3 to j' + 258  Keys are answered under rule 2 (status 4'b0011) without a lookup
 j' + 259 onwards    Keys are looked up
 ==================  ================================================================
 
-The register front end is not reset by ``rst_n``. A transfer that the core
-had acknowledged before the reset completes with the data read then. A
-transfer that it had not acknowledged is held and served after the core
-leaves reset, against the reset values. A command abandoned by the reset
-leaves no result, and RESULT reads 0 afterwards.
+The register front end is not reset by ``rst_n``, but it launches no new
+transfer until it sees the core out of reset. A transfer launched before the
+reset ends in one of two ways, and which one is free. If the core's answer
+had reached the front end, the transfer is acknowledged with the data read
+before the reset, because the core holds its answer data through reset.
+Otherwise the request is served again after the core leaves reset, against
+the reset values. A command abandoned by the reset leaves no result, and
+RESULT reads 0 afterwards.
 
 6.2 Register port reset
 -----------------------
@@ -407,8 +421,9 @@ leaves no result, and RESULT reads 0 afterwards.
 ``reg_clk`` edge at which the synchronizer samples ``reg_rst_n`` low, and
 edge F the first that samples it high. ``reg_ack`` and ``reg_rdata`` are 0
 after edge G + 2. ``reg_req`` is ignored at every edge up to F + 1, and
-edge F + 2 is the first that can sample a request. A request held high from
-before the reset is taken there as a new one.
+edge F + 2 is the first that can launch a request, if the core's answer to
+any earlier request has fallen. A request held high from before the reset is
+taken there as a new one.
 
 A transfer cut by ``reg_rst_n`` is lost to the host. A write in it takes
 effect if the core had seen the request before the front end dropped it, and
@@ -560,21 +575,23 @@ COMMAND written while busy                                Refused. Only STATUS.r
                                                           tables are unchanged
 COMMAND written during the clearing after rst_n           Refused, because busy is 1
 ARG registers written while busy                          Taken. They affect only the next command
-WIN_INDEX written while busy                              Served between the engine's accesses, at most one cycle late. The data
-                                                          is the shadow at the fetch cycle, which may show a moved entry in two
-                                                          places, a new fold entry before its cuckoo entry, or counts before the
-                                                          last write of the command. When busy is 0 the window equals the lanes
-WIN_INDEX written during the clearing after rst_n         The fetch returns zeros
+WIN_INDEX written while busy                              The fetch waits while the engine plans and is served while it waits for
+                                                          a slot. The data is the shadow at the fetch, which may show a write not
+                                                          yet committed in the lanes, a moved entry in two places or a new fold
+                                                          entry before its cuckoo entry. When busy is 0 the window equals the
+                                                          lanes
+WIN_INDEX written during the clearing after rst_n         The fetch waits for the end of the clearing and returns zeros
 STATUS write of refused = 1 and a new refusal             Cannot meet, since the port serves one request at a time. The order of
                                                           the two requests decides the flag
-rst_n during a register transfer                          A transfer already acknowledged by the core completes with its data.
-                                                          Otherwise the request is held and served after the core leaves reset
+rst_n during a register transfer                          Either acknowledged with the answer from before the reset, or served
+                                                          again after it against the reset values. The order is free
 reg_rst_n during a register transfer                      The transfer is lost to the host. A write takes effect only if the core
-                                                          had already seen it. The core drops its acknowledge when it sees the
-                                                          request fall
+                                                          had already seen it. A request that the core has not answered is
+                                                          abandoned without an answer, so no stale acknowledge remains
 rst_n and reg_rst_n together                              Both effects apply. After both end, the first request is served normally
-Request in the first cycle after a reset ends             After reg_rst_n, edge F + 2 samples it and it is served. After rst_n, it
-                                                          is served once the core is out of reset, with the reset values
+Request in the first cycle after a reset ends             After reg_rst_n, edge F + 2 launches it and it is served. After rst_n,
+                                                          it is launched once the front end sees the core out of reset, and served
+                                                          against the reset values
 rst_n during a command                                    The command is abandoned without a result. Lanes and shadows are
                                                           cleared, so they stay equal
 reg_rst_n during a command                                The command completes, and its result is in RESULT

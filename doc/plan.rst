@@ -256,11 +256,11 @@ An insert then continues as follows.
 5. Every address not found gets a slot, the source first. The slot is the
    first free candidate in the allocation order of section 3, else the
    lowest free stash entry. If there is neither, the result is code 5.
-6. If the source count of the source ID or the group count of the group ID
-   is already 8,191, the result is code 8. A newly allocated ID has count 0.
-7. The cuckoo placement is planned (section 5.3). If it fails, the result is
+6. The cuckoo placement is planned (section 5.3). If it fails, the result is
    code 6.
-8. The writes are made (section 5.4), both counts are incremented, and the
+7. If the source count of the source ID or the group count of the group ID
+   is already 8,191, the result is code 8. A newly allocated ID has count 0.
+8. Both counts are incremented, the writes are made (section 5.4), and the
    result is code 0.
 
 A delete continues as follows.
@@ -333,10 +333,17 @@ The lane write bus can carry a fold part and a cuckoo part in one transfer,
 and a lane commits both (section 6). The engine uses one part per slot,
 which is the reference order that the model and the testbench follow.
 
-The engine writes a shadow word, a stash copy or a count in the cycle in
-which it sees the slot that carries the matching lane write. ``busy`` falls
-in cycle 6 after the slot of the last write, when that write is committed in
-every lane. A command without writes ends when its planning ends.
+The engine updates the counts before its first write, and a shadow word or
+stash copy when it puts the matching write on the bus, so the shadows lead
+the lanes by at most one write. ``busy`` falls 14 cycles after the slot of
+the last write, nine cycles after that write is committed in every lane. A
+command without writes ends when its planning ends.
+
+The path search takes seven cycles for each entry that it visits, and two
+more for each entry that it descends from. It visits at most 4, 12, 36 and
+108 entries at depths 1 to 4, which is at most 1,225 cycles. With the fold
+and stash scans (3S cycles) and the count checks, planning takes at most
+1,400 cycles at S = 20.
 
 5.5 ID reuse
 ------------
@@ -409,12 +416,11 @@ A core reset alone does the following:
 * After release, each lane clears its 24 macros and its stashes in 256 cycles
   (section 7.4), and the top clears its shadows, counts and stash copies in
   2,048 cycles, during which ``STATUS.busy`` = 1 and ``STATUS.ready`` = 0.
-* The register front end is not reset. The core serves no request while it
-  is in reset. It keeps its handshake state while the synchronized request is
-  high and clears it only while the request is low, and its read data is held
-  and not reset. A transfer that the core answered before the reset completes
-  with that answer, and one that it had not answered is served after the
-  reset ends.
+* The register front end is not reset, and it launches no new request until
+  it sees the core out of reset. The core's handshake state is reset, but
+  its answer data is held and not reset. A transfer whose answer had reached
+  the front end completes with the data read before the reset, and one whose
+  answer had not is served again after the reset ends.
 
 7.2 Register port reset
 -----------------------
@@ -432,22 +438,24 @@ dropped it, and otherwise not.
 
 Each reset must last longer than two periods of the other clock plus the
 longest register handshake. The two periods let the other domain see the
-first effect of the reset (its request or acknowledge falling) through its
+first effect of the reset (its request or answer falling) through its
 synchronizer, and the handshake lets a transfer in flight finish unwinding
-while the reset is still held. The sequence bit then has no stale
-acknowledge to reject after release. The handshake bounds are derived in
-section 8, and the next table adds them up.
+while the reset is still held, so the sequence bit has no stale answer to
+reject after release. A window fetch that waits for the engine does not
+count here, because a request that falls before its answer is abandoned
+without one. The handshake bound is derived in section 8, and the next table
+adds the terms up.
 
 ===========================================  ===========  ==============
 Quantity                                     ``rst_n``    ``reg_rst_n``
 ===========================================  ===========  ==============
 Two periods of the other clock               10.0 ns      1.36 ns
-Longest register handshake (11 ``reg_clk``)  55.0 ns      55.0 ns
-Required                                     65.0 ns      56.4 ns
-Required, in own cycles                      96 ``clk``   12 ``reg_clk``
+Longest register handshake (9 ``reg_clk``)   45.0 ns      45.0 ns
+Required                                     55.0 ns      46.4 ns
+Required, in own cycles                      82 ``clk``   10 ``reg_clk``
 Specified minimum                            128 ``clk``  16 ``reg_clk``
 Specified minimum in time                    86.8 ns      80.0 ns
-Margin                                       21.8 ns      23.6 ns
+Margin                                       31.8 ns      33.6 ns
 ===========================================  ===========  ==============
 
 The core reset also covers its own path, which is 3 cycles to the
@@ -469,13 +477,18 @@ its own clearing lasts 2,048 cycles.
 8 Register port crossing
 ========================
 
-The register front end runs on ``reg_clk``. It takes a request from the host,
-toggles a sequence bit, and passes {request level, sequence} to the core
-through a two-flop synchronizer. Address, write strobe and write data are
-held stable in front-end registers while the request is up, which makes the
-crossing a qualified one. The core serves the request and answers with
-{acknowledge, sequence} and held read data, which cross back the same way. An
-acknowledge whose sequence does not match the front end's is ignored.
+The register front end runs on ``reg_clk``. It launches a host request by
+raising its request level and toggling a sequence bit, and passes
+{request level, sequence} to the core through a two-flop synchronizer.
+Address, write strobe and write data are held stable in front-end registers
+from launch to the next launch, which makes the crossing a qualified one. The
+core takes the sequence bit only after it has seen the request level high
+for two cycles, serves the request, and answers with {answer level,
+sequence} and held answer data, which cross back the same way. The front end
+takes an answer only when its sequence matches, raises ``reg_ack`` and drops
+its request level, and the core then drops its answer. A new request is
+launched only after the previous answer has fallen and while a third
+synchronized bit shows the core out of reset.
 
 Every crossing path is bounded by a maximum delay of one core period
 (678 ps) without clock latency, and has no hold check. The bound is enough
@@ -483,17 +496,19 @@ because a qualified field is launched on the same edge as the level that
 qualifies it, and the level needs at least one full period of the receiving
 clock to pass the second synchronizer flop.
 
-The handshake bounds follow from the synchronizers. The core answers a plain
-register access at most 4 ``clk`` cycles after the request level rises (up
-to 3 to pass the synchronizer and 1 to serve) and a window fetch at most
-8 cycles after it (5.4 ns), since a fetch waits at most one cycle for the
-engine and needs three more for the macro. The acknowledge then passes two
-synchronizer flops and the ``reg_ack`` register, which takes three
-``reg_clk`` edges, or four when the first flop misses it. The resulting edge
-counts are given in the Interface Specification,
-section 3.2. With a host that answers in one cycle, the longest transfer
-from the edge that samples ``reg_req`` to the fall of ``reg_ack`` is
-5 + 2 + 4 = 11 ``reg_clk`` cycles, which is 55 ns.
+The handshake bound follows from the synchronizers. The core answers a plain
+register access 6 ``clk`` edges after the first edge that sees the request
+level (at most 4.7 ns after launch), and a window fetch with the engine idle
+four edges later (at most 7.5 ns). The answer then passes two synchronizer
+flops and the front end's accept, which takes three ``reg_clk`` edges, or
+four when the first flop misses it. ``reg_ack`` therefore rises after edge
+A + 3 or A + 4 for a plain access and A + 4 or A + 5 for a fetch, counted
+from the launch edge A. A host that answers in one cycle drops its request
+two edges later, and ``reg_ack`` falls on the edge that sees that. The
+answer, dropped in the core when the request level fell at the accept, has
+cleared the front end's synchronizer by then, so the whole transfer takes at
+most 9 ``reg_clk`` cycles, 45 ns. The edge counts are given in the Interface
+Specification, section 3.2.
 
 9 Scan and clock gating
 =======================
@@ -544,56 +559,65 @@ Die               307 x 960       175 + 4 x 12 + 4 x 184 + 1 = 960
 
 The die is 16 + 275 + 16 = 307 um wide. Each lane sits directly east of the
 west strip, so its west pins face the top's key pins for that lane across
-16 um, and its east pins face the result pins likewise.
+16 um, and its east pins face the result pins likewise. The first top
+floorplan, built around the first lane abstract (section 10.2), is
+298.13 x 962.55 um with 11.89 um channels on the routing grid.
 
 10.2 Lane size
 --------------
 
 A lane is sized for 63% utilization, counted as synthesized cell area plus
-macro area over core area. The derivation in the next table uses a planned
-average of 0.152 um2 per cell, which the first synthesis will replace.
+macro area over core area. Its height is set by two fold macros stacked, and
+its width by the utilization, but never below what the macro regions and the
+least strips take. The derivation in the next table uses the specification's
+estimate of 62,000 cells at a planned average of 0.152 um2 per cell.
 
-========================  ============================  ==========
-Quantity                  Arithmetic                    Value
-========================  ============================  ==========
-Fold macros               8 x 16.72 x 84                11,236 um2
-Cuckoo macros             16 x 16.72 x 42               11,236 um2
-Macro area                                              22,472 um2
-Cell area (planned)       62,000 x 0.152                9,424 um2
-Core area at 63%          (22,472 + 9,424) / 0.63       50,629 um2
-Height                    168 (two 84 um rows) + 2 x 8  184 um
-Width                     50,629 / 184, rounded         275 um
-Utilization at 275 x 184  31,896 / 50,600               63.0%
-========================  ============================  ==========
+========================  ==============================  ==========
+Quantity                  Arithmetic                      Value
+========================  ==============================  ==========
+Fold macros               8 x 16.72 x 84                  11,236 um2
+Cuckoo macros             16 x 16.72 x 42                 11,236 um2
+Macro area                                                22,472 um2
+Cell area (planned)       62,000 x 0.152                  9,424 um2
+Core area at 63%          (22,472 + 9,424) / 0.63         50,629 um2
+Core height               678 rows of 0.27 um             183.06 um
+Core width at 63%         50,629 / 183.06                 276.6 um
+Least width               2 x 106.88 + 20 + 16 + 14       263.76 um
+Lane (die)                core + 2 x 0.54 um margin       277.7 x 184.14 um
+========================  ==============================  ==========
 
-The width also follows from the columns. Eight macro columns of 16.72 um and
-four 20 um pin channels take 213.76 um, and the strips and gaps take the
-remaining 61.24 um. The lane's columns are given in the next table, west to
-east, in lane coordinates.
+Each macro region is two facing pairs of 16.72 um macros around a 20 um pin
+channel, 106.88 um in all. The columns of the lane are given in the next
+table, west to east. The spare is the core width less the 263.76 um least
+width, 12.8 um at the planned size.
 
-=============  ================  =======================================================
-Column         x (um)            Contents
-=============  ================  =======================================================
-West strip     0 to 20.00        R1, fold hashes, fold stashes and their compares
-Fold pair A    20.00 to 73.44    way 0 bank 0 (MY), 20 um pin channel, way 0 bank 1 (R0)
-Gap            73.44 to 77.04    placement blockage
-Fold pair B    77.04 to 130.48   way 1 bank 0 (MY), 20 um pin channel, way 1 bank 1 (R0)
-Middle strip   130.48 to 150.48  R4, cuckoo hashes, cuckoo stash and its compare
-Cuckoo pair A  150.48 to 203.92  way 0 (MY), 20 um pin channel, way 1 (R0)
-Gap            203.92 to 207.52  placement blockage
-Cuckoo pair B  207.52 to 260.96  way 2 (MY), 20 um pin channel, way 3 (R0)
-East strip     260.96 to 275.00  R8, R9
-=============  ================  =======================================================
+=============  ======================  ==========================================================
+Column         Width (um)              Contents
+=============  ======================  ==========================================================
+West strip     20 + 45% of the spare   R1, fold hashes, fold stashes and their compares
+Fold region    106.88                  way 0 bank 0 (MY) and bank 1 (R0), way 1 bank 0 (MY) and
+                                       bank 1 (R0), each pair around its pin channel
+Middle strip   16 + 40% of the spare   R4, cuckoo hashes, cuckoo stash and its compare
+Cuckoo region  106.88                  way 0 (MY) and way 1 (R0), way 2 (MY) and way 3 (R0)
+East strip     14 + 15% of the spare   R8, R9
+=============  ======================  ==========================================================
 
-The macro pins lie on one long edge, so a pair of macros in MY and R0 faces
-its pins into the channel between them, where the compares, the address and
-key copies and the hold buffers of the macro inputs sit. In the fold region
-the source table fills the north row (y 92 to 176) and the group table the
-south row (y 8 to 92). Each cuckoo way is one column of four 42 um banks,
-bank 0 at the north. The 8 um bands above and below the macros hold the
-north pin registers and routing. The east strip is 14 um wide, so the tap
-step serves its rows. The cuckoo pin channels are kept below 55% local
-density for R6.
+The macro pins lie on one long edge, so a pair in MY and R0 faces its pins
+into the channel between them, where the compares, the address and key
+copies and the hold buffers of the macro inputs sit. In the fold region the
+source table fills the north row and the group table the south row. Each
+cuckoo way is one column of four 42 um banks, bank 0 at the north. The
+macros start 28 rows (7.56 um) above the core's south edge and leave 7.5 um
+at the north for the north pin registers. Every strip is at least 14 um
+wide, so the tap step serves its rows. The cuckoo pin channels are held below
+55% local density for R6.
+
+The first floorplan, from the first synthesis (21,606 cells), shows that the
+cell estimate is far above what the lane needs: with 3,994 um2 of cells the
+least width binds, the core is 263.79 x 183.06 um, the lane 264.87 x
+184.14 um, and the utilization 54.8%. The specification's starting
+utilization of 63% is therefore not reached while the macro columns and the
+least strips set the width. This is an open point of the floorplan.
 
 The lane's pins per edge are counted in the next table. Edge pins use M4 on
 the west and east edges and M5 on the north edge.
@@ -603,26 +627,31 @@ Edge   Ports                                            Pins  Span (um)  Mean pi
 =====  ===============================================  ====  =========  ==========
 West   ``key_*`` (277), ``key_slot``, ``scan_in[7:0]``  286   184        0.64 um
 East   ``res_*`` (30), ``scan_out[7:0]``                38    184        4.8 um
-North  ``wr_fold_*`` (141) over the fold region         141   130        0.92 um
-North  ``wr_cuckoo_*`` (78) over the cuckoo region      78    110        1.4 um
-North  ``clk`` (x = 137.5), ``rst_n``, ``scan_en``      3     20         6.7 um
+North  ``wr_fold_*`` (141) over the fold region         141   106.9      0.76 um
+North  ``wr_cuckoo_*`` (78) over the cuckoo region      78    106.9      1.4 um
+North  ``clk`` (centre), ``rst_n``, ``scan_en``         3     24         8 um
 =====  ===============================================  ====  =========  ==========
 
-The densest edge uses one pin in 13 M4 tracks (0.048 um pitch).
+The densest edge uses one pin in 13 M4 tracks (0.048 um pitch). The scan
+pins sit at the middle of their chain's eighth of the height, chain 0 at
+the north.
 
 10.3 Top band
 -------------
 
 The top band holds the shadows as two facing pairs of stacked
-``fakeram7_256x256`` macros. The fold shadows (source over group, way 0 in MY
-and way 1 in R0) sit at x 18 to 104.5 above the lanes' fold regions, and the
-cuckoo shadows (ways 0 and 1 over ways 2 and 3) at x 184.5 to 271 above the
-cuckoo regions. The engine sits between the pairs with the register front
-end under the north pins, and the count macro sits at the east end
-(x 275 to 295.3). The write-bus registers and the per-lane reset
-distribution registers sit at the south edge of the band, directly above the
-lanes' bus pins. Counted over the band alone, 25,731 um2 of macros and about
-28,000 cells (4,256 um2 at the planned average) give 56% of 53,725 um2.
+``fakeram7_256x256`` macros, the count macro and the engine. From west to
+east, inside the 16 um strips, it holds the fold pair (the source shadows in
+MY, way 0 over way 1, facing the group shadows in R0), the engine, the
+cuckoo pair (ways 0 over 1 in MY, facing ways 2 over 3 in R0) and the count
+macro at the east end. The engine takes two thirds of the width that the
+macros leave, and the rest lies west of the count macro. The fold pair thus
+sits above the lanes' fold regions and the cuckoo pair above their cuckoo
+regions. The register front end sits under the north pins, and the
+write-bus registers and the per-lane reset distribution registers sit at the
+south edge of the band, directly above the lanes' bus pins. Counted over the
+band alone, 25,731 um2 of macros and about 28,000 cells (4,256 um2 at the
+planned average) give 56% of 307 x 175 um.
 
 10.4 Top pins
 -------------
@@ -634,14 +663,14 @@ buffer long. The top's pins per edge are counted in the next table.
 Edge   Ports                                                             Pins
 =====  ================================================================  =======
 West   per lane n, facing it: ``key{n}_*`` (277), ``scan_in[8n+7:8n]``   4 x 285
-West   middle channel (y 381 to 393): ``clk``, ``rst_n``, ``key_slot``,  4
-       ``scan_en``
+West   middle of the stack (channel between lanes 1 and 2): ``clk``,     4
+       ``rst_n``, ``key_slot``, ``scan_en``
 West   facing the band: ``scan_in[39:32]``                               8
 East   per lane n, facing it: ``res{n}_*`` (30), ``scan_out[8n+7:8n]``   4 x 38
 East   facing the band: ``scan_out[39:32]``                              8
-North  ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,              81
-       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
-       ``reg_rdata[31:0]``
+North  over the engine: ``reg_clk``, ``reg_rst_n``, ``reg_req``,         81
+       ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
 =====  ================================================================  =======
 
 The west edge thus carries 1,152 pins and the east edge 160.
@@ -650,9 +679,9 @@ The west edge thus carries 1,152 pins and the east edge 160.
 ===========
 
 The top's ``clk`` tree starts at the west pin in the channel between lanes 1
-and 2. It runs east in that channel to x = 153.5, the column of the lanes'
-clock pins, and from there a trunk on M7 runs north to the top band and
-south to lane 3. The trunk's buffers sit in the channels, and each lane's
+and 2. It runs east in that channel to the die's centre line, which is the
+column of the lanes' clock pins, and from there a trunk on M7 runs north to
+the top band and south to lane 3. The trunk's buffers sit in the channels, and each lane's
 ``clk`` pin is driven from the channel above it. The band's registers and
 macros hang on a branch at the north end of the trunk. The top balances the
 four lane pins, counted with the lane's insertion delay from its timing
@@ -829,5 +858,6 @@ reports ``FIGURE lookups_per_kcycle`` (3,875 expected at 31 of 32 cycles)
 and ``FIGURE latency_cycles`` (9) from the workload run. Sign-off runs per
 level with the ``signoff`` command, and the project's own scripts cover the
 scan shift simulation, the four-state simulation after reset, flat timing,
-clock slew and the floorplan check. None of these has run yet. All figures
-in this plan are planned values.
+clock slew and the floorplan check. The figures in this plan are planned
+values, except those named as results of the first floorplan, and the runs
+record the measured ones.
