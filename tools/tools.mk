@@ -59,6 +59,10 @@ pnr_command = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1)
 # $(call sim_command,file list,top,seed): compile and run a testbench
 sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call sim_netlist_command,file list,top,seed): a gate-level netlist on the
+# kit's cell models, with their specify blocks off
+sim_netlist_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
