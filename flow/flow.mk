@@ -34,10 +34,10 @@ input_finish := 5_route
 # The top places the lane's abstract.
 msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib
 
-# $(call run_stage,block,script,log): one session of the layout tool
+# $(call run_stage,block,script,log,settings): one session of the layout tool
 run_stage = \
   mkdir -p $(BUILD)/$(1)/logs && \
-  BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
+  $(4) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
   $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
@@ -90,10 +90,17 @@ $(BUILD)/msl_lane/views/msl_lane.stamp: FORCE $(BUILD)/msl_lane/$(LANE_VIEW_SOUR
 	$(call write_stamp,$(BUILD)/msl_lane/$(LANE_VIEW_SOURCE).odb flow/msl_lane/setup.tcl flow/msl_lane/views.tcl \
 	  $(FLOW_LIB), $(TOOL_VERSIONS) source=$(LANE_VIEW_SOURCE))
 
-$(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib &: $(BUILD)/msl_lane/views/msl_lane.stamp
+# One session a corner: with several loaded, every view would take the slow
+# corner's clock-to-output.
+LANE_VIEW_CORNERS := SS TT FF
+
+$(BUILD)/msl_lane/views/msl_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(BUILD)/msl_lane/views/msl_lane_$(corner).lib) &: \
+    $(BUILD)/msl_lane/views/msl_lane.stamp
 	@echo "views of msl_lane from $(LANE_VIEW_SOURCE)"
 	@mkdir -p $(@D)
-	@VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_CORNER=SS $(call run_stage,msl_lane,views,views_SS)
+	@for corner in $(LANE_VIEW_CORNERS); do \
+	  $(call run_stage,msl_lane,views,views_$$corner,VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_CORNER=$$corner); \
+	done
 
 # ----------------------------------------------------------------------------
 # Floorplan check
