@@ -23,18 +23,21 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
 
-# SRAM clock pins onto the nearest leaf buffer of the register tree, one
-# that is not behind a clock gate
+# SRAM clock pins onto the register tree: each macro gets a buffer of its
+# own beside its clock pin, fed from the input of the nearest leaf buffer
+# that is not behind a clock gate, so that it arrives with the registers.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set net [[$inst findITerm CLK] getNet]
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict set leaves [$net getName] [$driver getInst]
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
   }
 }
+set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set count 0
 dict for {name net} $sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -42,10 +45,18 @@ dict for {name net} $sram_clocks {
   dict for {leaf buffer} $leaves {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best == "" || $distance < $nearest} { set best $leaf; set nearest $distance }
+    if {$best == "" || $distance < $nearest} { set best $buffer; set nearest $distance }
   }
-  $pin connect [$block findNet $best]
+  set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$count"]
+  set output [odb::dbNet_create $block "sram_clock_$count"]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
 }
+detailed_placement
 
 # Constraints again, now with the tree's latency
 set ::clock_tree_built 1
