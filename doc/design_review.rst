@@ -15,14 +15,14 @@ status "planned" marks a test or run that is not yet written or made.
 +=====+==============================================+==============+==========================================+============================+============+
 | 1   | Valid bit left out of the cuckoo compare.    | Function     | R6 and the stash compare 35 bits, valid  | +test=cases +case=ids_zero | written    |
 |     | After reset every cuckoo word is zero.       | (false hit)  | and key. Each stash entry has a valid    | (IDs 0 and VLAN 0 after    |            |
-|     | Insert (VLAN 7, S, G) with S and G both in   |              | flop, and a delete writes the whole word | reset and after a delete); |            |
-|     | fold slot 0, so both IDs are 0. The key      |              | to zero.                                 | +test=directed (delete of  |            |
-|     | (VLAN 0, S, G) then matches the empty words  |              |                                          | a VLAN 0 key)              |            |
+|     | Insert (VLAN 7, S, G) with S and G both in   |              | flop, and a delete writes the whole word | reset and after a delete), |            |
+|     | fold slot 0, so both IDs are 0. The key      |              | to zero.                                 | and +test=directed (delete |            |
+|     | (VLAN 0, S, G) then matches the empty words  |              |                                          | of a VLAN 0 key)           |            |
 |     | in all four ways and hits with index 0. A    |              |                                          |                            |            |
 |     | stash entry after reset does the same.       |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 2   | All-zero address accepted. Insert (VLAN 10,  | Function     | A command with an all-zero source or     | +test=cases                | written    |
-|     | source ::, group G). Zero marks an empty     | (false hit,  | group ends with code 4 and writes        | +case=zero_address;        |            |
+|     | source ::, group G). Zero marks an empty     | (false hit,  | group ends with code 4 and writes        | +case=zero_address, and    |            |
 |     | fold slot, so the slot still looks free, a   | false miss,  | nothing. A key with an all-zero address  | +test=directed (zero       |            |
 |     | later address gets the same ID, and its key  | lost ID)     | misses that fold table.                  | source, zero group, and    |            |
 |     | returns the first entry's index. The first   |              |                                          | keys with zero addresses)  |            |
@@ -31,7 +31,7 @@ status "planned" marks a test or run that is not yet written or made.
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 3   | Duplicate inserts and deletes of absent      | Function     | Every command first searches its         | +test=cases                | written    |
 |     | keys. Insert (7, A, B, index 0x10), then (7, |              | addresses and key on the shadows and     | +case=duplicates against   |            |
-|     | A, B, index 0x20): a second copy lands in    |              | stash copies. An insert of a stored key  | the reference model;       |            |
+|     | A, B, index 0x20): a second copy lands in    |              | stash copies. An insert of a stored key  | the reference model, and   |            |
 |     | another way and both counts reach 2, so one  |              | rewrites index and flags in place (code  | +test=directed (update,    |            |
 |     | delete leaves the key hitting. A delete of   |              | 1). A delete of an absent key ends with  | double delete, delete      |            |
 |     | an absent (7, A, C) frees A's ID while (7,   |              | code 3, with no write and no count       | sharing a source)          |            |
@@ -39,7 +39,7 @@ status "planned" marks a test or run that is not yet written or made.
 |     | hit A's entry.                               |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 4   | Early table-full and an unbounded cuckoo     | Target       | Both banks of a way are read, so an      | Reference-model fill run   | written    |
-|     | search. With one candidate slot per way,     | (table use), | address has four candidate slots (a      | (make fill-run);           |            |
+|     | search. With one candidate slot per way,     | (table use), | address has four candidate slots (a      | (make fill-run), and       |            |
 |     | random fills of a fold table first reported  | and function | median of 723 in the same trial). The    | +test=cases +case=fold_fil |            |
 |     | full after a median of 426 addresses at S =  | when full    | cuckoo search is depth-first with at     | l,cuckoo_fill,moves        |            |
 |     | 16 (worst 354) and 295 at S = 4. A cuckoo    |              | most four moves, then the stash, then    |                            |            |
@@ -48,24 +48,24 @@ status "planned" marks a test or run that is not yet written or made.
 |     | would need a queue of about 49,000 flops.    |              | failed insert leaves nothing behind.     |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 5   | Stashes and gated flops left unreset. After  | Function,    | Valid flops are never clock gated, a     | +test=xcheck (four-state   | written    |
-|     | power-up or a scan shift, lane 0's cuckoo    | and the      | reset forces every gate's enable, and    | run: res_valid, res_hit,   | (xcheck);  |
+|     | power-up or a scan shift, lane 0's cuckoo    | and the      | reset forces every gate's enable, and    | run: res_valid, res_hit,   | (xcheck),  |
 |     | stash entry 5 holds a valid (7, 3, 9) and    | four-state   | the reset clears the lane stashes and    | res_status, reg_ack and    | planned    |
-|     | the other lanes hold other values, so an     | check        | the top's stash copies.                  | STATUS known after reset); | (netlist   |
-|     | insert that allocates IDs 3 and 9 makes (7,  |              |                                          | netlist runs from a random | runs)      |
-|     | A, B) hit in lane 0 only. In a four-state    |              |                                          | start state                |            |
+|     | the other lanes hold other values, so an     | check        | the top's stash copies.                  | STATUS known after reset), | (netlist   |
+|     | insert that allocates IDs 3 and 9 makes (7,  |              |                                          | and netlist runs from a    | runs)      |
+|     | A, B) hit in lane 0 only. In a four-state    |              |                                          | random start state         |            |
 |     | simulation the fold stash is X, so res_hit   |              |                                          |                            |            |
 |     | and res_status are X on the first key, and a |              |                                          |                            |            |
 |     | valid flop gated by the previous stage keeps |              |                                          |                            |            |
 |     | its power-up value.                          |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 6   | Reset of one domain breaks the register      | Function     | The handshake carries a sequence bit,    | Handshake model with each  | written    |
-|     | handshake. A: the core has answered a status |              | and an answer with the wrong sequence is | reset alone in every       | (model);   |
-|     | read and the first flop of the answer        |              | ignored. The core holds its answer data  | phase; +test=resets (each  | planned (+ |
-|     | synchronizer holds 1 when rst_n clears the   |              | through reset, abandons a request that   | reset alone and together,  | test=reset |
-|     | answer and its data, so the front end        |              | falls before its answer, and answers     | in every phase of a        | s)         |
-|     | acknowledges with reset data. B: reg_rst_n   |              | nothing then. The front end launches     | transfer, and an access in |            |
-|     | drops the request while the core still       |              | only after the previous answer has       | the first cycle after each |            |
-|     | serves it, the front end leaves reset and    |              | fallen and while the core is out of      | reset)                     |            |
+|     | handshake. A: the core has answered a status |              | and an answer with the wrong sequence is | reset alone in every       | (model),   |
+|     | read and the first flop of the answer        |              | ignored. The core holds its answer data  | phase, and +test=resets    | planned (+ |
+|     | synchronizer holds 1 when rst_n clears the   |              | through reset, abandons a request that   | (each reset alone and      | test=reset |
+|     | answer and its data, so the front end        |              | falls before its answer, and answers     | together, in every phase   | s)         |
+|     | acknowledges with reset data. B: reg_rst_n   |              | nothing then. The front end launches     | of a transfer, and an      |            |
+|     | drops the request while the core still       |              | only after the previous answer has       | access in the first cycle  |            |
+|     | serves it, the front end leaves reset and    |              | fallen and while the core is out of      | after each reset)          |            |
 |     | launches again, and the core's late answer   |              | reset. The minimum lengths (128 clk, 16  |                            |            |
 |     | is taken for the new request.                |              | reg_clk cycles) exceed two periods of    |                            |            |
 |     |                                              |              | the other clock plus the 9-cycle         |                            |            |
@@ -92,17 +92,17 @@ status "planned" marks a test or run that is not yet written or made.
 |     | ps. R2 and R5 at 560 ps left about 20 ps.    |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 9   | Port stages overlapping the lane's port      | Target, in   | key_slot and the write bus go into       | Signoff run of msl_lane    | planned    |
-|     | budgets. R9 had 350 ps to the pin against a  | all four     | ungated pin registers and the write is   | with these budgets; flat   |            |
-|     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | timing script in all four  |            |
-|     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | placements                 |            |
+|     | budgets. R9 had 350 ps to the pin against a  | all four     | ungated pin registers and the write is   | with these budgets, and    |            |
+|     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | the flat timing script in  |            |
+|     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | all four placements        |            |
 |     | clock gate enable at the cuckoo holding      |              | after them. Lane budgets are 320 ps on   |                            |            |
 |     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            |            |
 |     | 250 ps before OCV, in every lane.            |              | rst_n, and 370 ps on results. R9 is set  |                            |            |
 |     |                                              |              | in row 13.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 10  | Port buffers in strips without taps. Strips  | Target       | Strips of 16 um with a tap in every row, | signoff run --early of     | written    |
-|     | of 10 um beside the lanes leave 8 um rows,   | (placement   | placed by the floorplan script and       | msl_top on the placed top; | (check);   |
-|     | which the tap step skips beside a macro, so  | or budgets)  | counted by the floorplan check.          | floorplan check            | planned    |
+|     | of 10 um beside the lanes leave 8 um rows,   | (placement   | placed by the floorplan script and       | msl_top on the placed top, | (check),   |
+|     | which the tap step skips beside a macro, so  | or budgets)  | counted by the floorplan check.          | and the floorplan check    | planned    |
 |     | about 1,300 port buffers break the tap rule. |              |                                          |                            | (early     |
 |     | Moved into the channels they cost 70 to 90   |              |                                          |                            | run)       |
 |     | ps against the top's 50 ps.                  |              |                                          |                            |            |
@@ -115,16 +115,16 @@ status "planned" marks a test or run that is not yet written or made.
 | 12  | IR share blind to the lane's M6. The lane's  | Risk (IR met | The top's M7 straps cross each lane at   | IR check in the signoff    | planned    |
 |     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less, and the lane's analysis   | run of msl_lane with       |            |
 |     | no M6 drop, and the top sees the lane only   | only)        | is fed at those crossing points. The M6  | sources at the crossing    |            |
-|     | as current at those pins. With M7 straps 30  |              | drop is then estimated at about 1.1 mV.  | points; IR check in the    |            |
-|     | um apart, M6 over a 256x128 macro drops      |              |                                          | signoff run of msl_top     |            |
-|     | about 5 mV (0.75%), so the lane uses about   |              |                                          |                            |            |
+|     | as current at those pins. With M7 straps 30  |              | drop is then estimated at about 1.1 mV.  | points, and the IR check   |            |
+|     | um apart, M6 over a 256x128 macro drops      |              |                                          | in the signoff run of      |            |
+|     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    |            |
 |     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | planned    |
 |     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the sign- | (port budgets, port skew)  |            |
 |     | the top's 70 ps, the 300 ps output delay and | the result   | off command's at_mean_arrival), and the  | in the signoff run of      |            |
-|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | chip aligns its clock to that arrival,   | msl_top; flat timing       |            |
-|     | before any clock delay, and budgets counted  |              | an integration requirement. R9 is        | script                     |            |
+|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | chip aligns its clock to that arrival,   | msl_top, and the flat      |            |
+|     | before any clock delay, and budgets counted  |              | an integration requirement. R9 is        | timing script              |            |
 |     | from the clock pin add R9's insertion delay  |              | budgeted from its own clock pin at 270   |                            |            |
 |     | on top.                                      |              | ps, so R9 with 5% OCV (284 ps), 70 ps,   |                            |            |
 |     |                                              |              | 300 ps and 20 ps make 674 ps.            |                            |            |
@@ -132,6 +132,6 @@ status "planned" marks a test or run that is not yet written or made.
 | 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | planned    |
 |     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in |            |
 |     | insertion delay later, so a path counted     |              | the top and at the lane, and the key     | the signoff run of         |            |
-|     | from the clock pin hides a hold miss.        |              | paths carry the hold buffers they need.  | msl_top; flat timing       |            |
-|     |                                              |              |                                          | script                     |            |
+|     | from the clock pin hides a hold miss.        |              | paths carry the hold buffers they need.  | msl_top, and the flat      |            |
+|     |                                              |              |                                          | timing script              |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -222,7 +222,7 @@ Address         Name            Access   Reset         Content
 ==============  ==============  =======  ============  =================================================
 0x000           ID              RO       32'h4D534C01  Block identification
 0x001           STATUS          RO, W1C  see 4.2       Engine state, refusal flag, last result code, S
-0x002           COMMAND         WO       0             Opcode; a write starts a command
+0x002           COMMAND         WO       0             Opcode. A write starts a command
 0x003           ARG_VLAN        RW       0             VLAN of the command, bits 11:0
 0x004           ARG_INDEX       RW       0             Replication-list index, bits 15:0
 0x005           ARG_FLAGS       RW       0             Filter flags, bits 11:0
@@ -230,7 +230,7 @@ Address         Name            Access   Reset         Content
 0x00C to 0x00F  ARG_GRP0 to 3   RW       0             Group bits, in the same order
 0x010           RESULT          RO       0             Code and IDs of the last command
 0x011           RESULT_LOC      RO       0             Place of the key of the last command
-0x020           WIN_INDEX       RW       0             Window space and entry; a write fetches the entry
+0x020           WIN_INDEX       RW       0             Window space and entry. A write fetches the entry
 0x028 to 0x02B  WIN_DATA0 to 3  RO       0             Fetched entry bits 31:0, 63:32, 95:64, 127:96
 ==============  ==============  =======  ============  =================================================
 
@@ -464,11 +464,11 @@ Port                 Dir  Width  Edge                  Description
 ``wr_fold_table``    in   1      north, fold region    0 source table, 1 group table
 ``wr_fold_id``       in   11     north, fold region    Bit 10 = 0: slot {way = bit 9, bank = bit 8, row = bits
                                                        7:0}. Bit 10 = 1: stash entry bits 4:0, which must be
-                                                       below S; bits 9:5 are not decoded
-``wr_fold_data``     in   128    north, fold region    Address to store; all zeros empties the entry
+                                                       below S. Bits 9:5 are not decoded
+``wr_fold_data``     in   128    north, fold region    Address to store. All zeros empties the entry
 ``wr_cuckoo_en``     in   1      north, cuckoo region  Cuckoo write pending
 ``wr_cuckoo_stash``  in   1      north, cuckoo region  1: write cuckoo stash entry wr_cuckoo_index[5:0], which
-                                                       must be below 2S; bits 9:6 and the way are not decoded
+                                                       must be below 2S. Bits 9:6 and the way are not decoded
 ``wr_cuckoo_way``    in   2      north, cuckoo region  Way of the table entry
 ``wr_cuckoo_index``  in   10     north, cuckoo region  Entry index {bank[1:0], row[7:0]} in that way, or the
                                                        stash entry

@@ -185,22 +185,22 @@ register (50 ps at a macro) and 5% OCV on the data path (section 13.4).
 =====  ==========================================================  =====================  =======================================
 Stage  Work                                                        Placed                 Budget
 =====  ==========================================================  =====================  =======================================
-R1     Key fields and ``key_slot`` captured in ungated registers;  West edge, north edge  298 ps from the key pins (data there at
+R1     Key fields and ``key_slot`` captured in ungated registers,  West edge, north edge  298 ps from the key pins (data there at
        write bus captured in ungated pin registers at every edge                          320 ps), 170 ps from ``key_slot``,
                                                                                           ``wr_*`` and ``rst_n``
 R2     Fold hashes (one per way and table) drive the fold macro    West strip, fold       520 ps
        addresses, or the registered fold write when R1 holds a     region
-       slot; fold stash compare (S entries per table); address
+       slot. Fold stash compare (S entries per table). Address
        copies registered beside each table's macros
 R3     Fold read (240 ps derated) and 128-bit compare beside each  Fold pin channels      500 ps
        of the eight macros
 R4     Slot ID and hit per table, merged with the stash hit, and   Middle strip           400 ps
        moved east
 R5     Four cuckoo hashes of (vlan, sid, gid) drive the cuckoo     Middle strip, cuckoo   520 ps
-       macro addresses, or the held write when R4 holds the slot;  region
-       cuckoo stash compare (2S entries); key copies beside each
+       macro addresses, or the held write when R4 holds the slot.  region
+       Cuckoo stash compare (2S entries). Key copies beside each
        way
-R6     Cuckoo read, bank select and 35-bit compare per way; each   Cuckoo pin channels    490 ps, 120 ps of slack kept
+R6     Cuckoo read, bank select and 35-bit compare per way. Each   Cuckoo pin channels    490 ps, 120 ps of slack kept
        way's hit and index registered
 R7     Way select, merged with the stash hit and the fold misses   Cuckoo region          450 ps
 R8     Status and result formation                                 East strip             400 ps
@@ -273,7 +273,7 @@ A delete continues as follows.
 
 A count can never exceed the number of stored keys, which is at most
 4,096 + 2S (4,136 at S = 20). Code 8 is therefore a guard that ordinary
-traffic cannot reach, and it is tested by preloading a count.
+traffic cannot reach, and only a preloaded count can test it.
 
 5.3 Cuckoo placement
 --------------------
@@ -317,8 +317,8 @@ they stand before the command.
 
 The engine makes one write per slot, in this order:
 
-1. the new source fold entry, if the source was allocated;
-2. the new group fold entry, if the group was allocated;
+1. the new source fold entry, if the source was allocated,
+2. the new group fold entry, if the group was allocated,
 3. the moves of the displacement path from its free end, so the last
    displaced entry is written into its free slot first, then each earlier
    entry into the slot that the later one left, and finally K into its slot.
@@ -368,14 +368,14 @@ on the pins in cycle 0.
 Cycle    Event
 =======  =====================================================================
 0        ``key_slot`` = 1 on the west pins, write bus on the north pins
-edge 1   R1 captures ``key_slot``; the lane pin registers hold the write; the
-         top registers ``key_slot`` on the same edge
-1        R1 holds the slot; the fold macros (or the fold stash) are driven
+edge 1   R1 captures ``key_slot``, and the lane pin registers hold the write.
+         The top registers ``key_slot`` on the same edge
+1        R1 holds the slot, and the fold macros (or the fold stash) are driven
          with the fold write, if ``wr_fold_en`` was 1
-edge 2   Fold write committed; cuckoo part copied into the holding registers;
-         the engine drops its enables
-2 to 10  Bus idle; the engine presents no new write
-4        R4 holds the slot; the cuckoo macros (or the cuckoo stash) are
+edge 2   Fold write committed, and cuckoo part copied into the holding
+         registers. The engine drops its enables
+2 to 10  Bus idle, and the engine presents no new write
+4        R4 holds the slot, and the cuckoo macros (or the cuckoo stash) are
          driven from the holding registers
 edge 5   Cuckoo write committed
 11       Earliest cycle in which the next write can be on the bus
@@ -468,11 +468,11 @@ pipeline, well inside 128 cycles. Shorter pulses are not supported.
 Let cycle r be the first cycle in which a lane's ``rst_n`` port is 1. The
 lane's internal reset ends after edge r + 1. In cycles r + 1 to r + 256 the
 lane writes zeros to rows 0 to 255 of all 24 macros, one row a cycle in
-every macro at once. The stashes are cleared by the reset itself. A key on the pins in cycle r is not accepted, keys
-in cycles r + 1 to r + 256 are answered without a lookup (status 4'b0011),
-and lookups start with the key in cycle r + 257. Writes from the bus are not
-committed while the lane clears, and the top never issues one then, because
-its own clearing lasts 2,048 cycles.
+every macro at once, and the stashes are cleared by the reset itself. A key
+on the pins in cycle r is not accepted, keys in cycles r + 1 to r + 256 are
+answered without a lookup (status 4'b0011), and lookups start with the key in
+cycle r + 257. Slots before cycle r + 257 commit no write, and the top never
+issues one then, because its own clearing lasts 2,048 cycles.
 
 8 Register port crossing
 ========================
@@ -549,15 +549,16 @@ south.
 ================  ==============  ====================================================
 Region            Size (um)       Contents
 ================  ==============  ====================================================
-Top band          307 x 175       9 macros, engine, register front end
-Channel           307 x 12        clock buffers, bus repeaters, distribution registers
-Lane 0 to lane 3  275 x 184 each  24 macros, about 62,000 cells each
-Channels (3)      307 x 12 each   between lanes
-South margin      307 x 1
-Die               307 x 960       175 + 4 x 12 + 4 x 184 + 1 = 960
+Top band          310 x 175       9 macros, engine, register front end
+Channel           310 x 12        clock buffers, bus repeaters, distribution registers
+Lane 0 to lane 3  277 x 184 each  24 macros, about 62,000 cells each
+Channels (3)      310 x 12 each   between lanes
+South margin      310 x 1
+Die               310 x 960       175 + 4 x 12 + 4 x 184 + 1 = 960
 ================  ==============  ====================================================
 
-The die is 16 + 275 + 16 = 307 um wide. Each lane sits directly east of the
+The die is 16 + 277.7 + 16 = 310 um wide, and the lane size is derived in
+section 10.2. Each lane sits directly east of the
 west strip, so its west pins face the top's key pins for that lane across
 16 um, and its east pins face the result pins likewise. The first top
 floorplan, built around the first lane abstract (section 10.2), is
@@ -613,7 +614,7 @@ wide, so the tap step serves its rows. The cuckoo pin channels are held below
 55% local density for R6.
 
 The first floorplan, from the first synthesis (21,606 cells), shows that the
-cell estimate is far above what the lane needs: with 3,994 um2 of cells the
+cell estimate is far above what the lane needs. With 3,994 um2 of cells the
 least width binds, the core is 263.79 x 183.06 um, the lane 264.87 x
 184.14 um, and the utilization 54.8%. The specification's starting
 utilization of 63% is therefore not reached while the macro columns and the
@@ -651,7 +652,7 @@ regions. The register front end sits under the north pins, and the
 write-bus registers and the per-lane reset distribution registers sit at the
 south edge of the band, directly above the lanes' bus pins. Counted over the
 band alone, 25,731 um2 of macros and about 28,000 cells (4,256 um2 at the
-planned average) give 56% of 307 x 175 um.
+planned average) give 55% of 310 x 175 um.
 
 10.4 Top pins
 -------------
@@ -681,8 +682,8 @@ The west edge thus carries 1,152 pins and the east edge 160.
 The top's ``clk`` tree starts at the west pin in the channel between lanes 1
 and 2. It runs east in that channel to the die's centre line, which is the
 column of the lanes' clock pins, and from there a trunk on M7 runs north to
-the top band and south to lane 3. The trunk's buffers sit in the channels, and each lane's
-``clk`` pin is driven from the channel above it. The band's registers and
+the top band and south to lane 3. The trunk's buffers sit in the channels,
+and each lane's ``clk`` pin is driven from the channel above it. The band's registers and
 macros hang on a branch at the north end of the trunk. The top balances the
 four lane pins, counted with the lane's insertion delay from its timing
 view, against its own registers.
@@ -708,10 +709,10 @@ power pins, and M6 straps run east to west at a planned pitch of 5.4 um
 (20 rows). The M6 straps are the lane's supply pins. The top's own cell
 area (band, channels and strips) has the same M1, M2, M5 and M6 grid. The
 top adds M7 straps north to south, at a pitch of 14 um or less over the
-lanes, M8 straps east to west and M9 straps north to south. M7 joins every
-lane M6 pin where it crosses it, about 20 times along each pin. The top
-is fed from an assumed bump array on M9, given to sign-off as its power
-sources.
+lanes (10.8 um in the grid script), M8 straps east to west and M9 straps
+north to south. M7 joins every lane M6 pin where it crosses it, about 25
+times along each pin. The top is fed from an assumed bump array on M9, given
+to sign-off as its power sources.
 
 The specification's static IR limit of 3% per rail is shared as 0.8% inside
 a lane and 2.2% in the top's grid, because the drops add. The lane's own
@@ -734,8 +735,9 @@ A lane thus carries 144 mW of macro power on 0.0506 mm2. At the 0.7 V
 typical supply the shares are 5.6 mV in a lane and 15.4 mV in the top. An
 estimate with crossings 30 um apart gave about 5 mV of M6 drop over a fold
 macro. The drop along a uniformly loaded strap fed at both ends grows with
-the square of the feed spacing, so at 14 um it falls to about 1.1 mV, which
-leaves the rest of the lane's 5.6 mV to M1 to M5. Cell power comes from the
+the square of the feed spacing, so at 14 um it falls to about 1.1 mV
+(0.65 mV at 10.8 um), which leaves the rest of the lane's 5.6 mV to M1 to
+M5. These are estimates. Cell power comes from the
 workload run's activity and is not yet measured.
 
 13 Timing budgets
