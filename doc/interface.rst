@@ -328,8 +328,8 @@ The host writes the ARG registers and then COMMAND. The engine copies the
 arguments when it accepts the command, so the ARG registers may be written
 again while the command runs and only affect the next one. busy reads 1 from
 the acknowledge of the COMMAND write until the command completes, which for
-code 7 may be before the host's next read. The host polls STATUS until busy is 0 and then reads RESULT and, where it applies,
-RESULT_LOC. A refused command changes nothing but the refused flag, so a host
+code 7 may be before the host's next read. The host polls STATUS until busy
+is 0 and then reads RESULT and, where it applies, RESULT_LOC. A refused command changes nothing but the refused flag, so a host
 that may write COMMAND while busy checks refused.
 
 Planning a command takes at most 1,400 cycles at S = 20, most of it in the
