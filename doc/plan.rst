@@ -527,8 +527,9 @@ top's ``scan_out[39:32]`` with 0 until then.
 Clock gates are ICG cells behind the ``msl_clock_gate`` wrapper, with their
 test enable on ``scan_en``. Pipeline data registers are gated by their stage
 valid, and stashes and holding registers by their write enable. Valid flops,
-R1 and the north pin registers are never gated, and neither is R9, which
-loads zeros whenever its valid is 0.
+R1 and the north pin registers are never gated. The R9 output registers stay
+open for one cycle after the last result, so that they load zeros when the
+valid falls.
 Macro clocks are never gated either, because an ICGx1 cannot drive a macro
 clock pin within its slew limit (about 350 ps of slew at SS into 30 fF).
 
