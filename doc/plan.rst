@@ -200,8 +200,8 @@ R5     Four cuckoo hashes of (vlan, sid, gid) drive the cuckoo     Middle strip,
        macro addresses, or the held write when R4 holds the slot.  region
        Cuckoo stash compare (2S entries). Key copies beside each
        way
-R6     Cuckoo read, bank select and 35-bit compare per way. Each   Cuckoo pin channels    490 ps, 120 ps of slack kept
-       way's hit and index registered
+R6     Cuckoo read and 35-bit compare in each bank, then bank      Cuckoo pin channels    490 ps, 120 ps of slack kept
+       select per way. Each way's hit and index registered
 R7     Way select, merged with the stash hit and the fold misses   Cuckoo region          450 ps
 R8     Status and result formation                                 East strip             400 ps
 R9     Output registers                                            East edge              270 ps from clock pin to output pin
@@ -691,7 +691,9 @@ view, against its own registers.
 
 Each lane builds its own tree from its north pin. In both levels the SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
-register tree, so that macros and flops arrive together. No macro clock is
+register tree, so that macros and flops arrive together. In the lane each
+macro gets a buffer of its own beside its clock pin, fed from the input of
+the nearest leaf buffer that is not behind a clock gate. No macro clock is
 gated. The ``reg_clk`` tree is local to the register front end under the
 north pins. In mode ``shift`` both clocks run at 10 ns.
 
