@@ -73,10 +73,10 @@ status "planned" marks a test or run that is not yet written or made.
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 7   | Register requests that meet the running      | Function,    | The engine copies all arguments when it  | +test=directed (refused    | written    |
 |     | engine. An insert that needs two new IDs and | and the      | accepts a command. A command while busy  | command while busy, ARG    |            |
-|     | a three-move path takes six writes, about    | interface    | is refused and flagged in STATUS.        | writes while busy, back-   |            |
-|     | 130 ns, while one register access takes 40   | cannot be    | Shadows, counts and stashes are read     | to-back commands, window   |            |
-|     | to 50 ns, so a host that stages the next     | verified     | through WIN_INDEX and WIN_DATA, and a    | reads while a command      |            |
-|     | command at once changes the index before the |              | fetch is served while the engine is idle | waits)                     |            |
+|     | a three-move path takes six writes, about    | interface    | is refused and flagged in STATUS.        | writes while busy,         |            |
+|     | 130 ns, while one register access takes 40   | cannot be    | Shadows, counts and stashes are read     | back-to-back commands,     |            |
+|     | to 50 ns, so a host that stages the next     | verified     | through WIN_INDEX and WIN_DATA, and a    | window reads while a       |            |
+|     | command at once changes the index before the |              | fetch is served while the engine is idle | command waits)             |            |
 |     | last write is formed. A command while busy   |              | or waits for a slot.                     |                            |            |
 |     | had no defined effect, and the shadows       |              |                                          |                            |            |
 |     | (16,384 words) do not fit a 12-bit address   |              |                                          |                            |            |
@@ -113,25 +113,25 @@ status "planned" marks a test or run that is not yet written or made.
 |     | SS, over the 320 ps limit.                   |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 12  | IR share blind to the lane's M6. The lane's  | Risk (IR met | The top's M7 straps cross each lane at   | IR check in the signoff    | planned    |
-|     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less, and the lane's analysis   | run of msl_lane with       |            |
-|     | no M6 drop, and the top sees the lane only   | only)        | is fed at those crossing points. The M6  | sources at the crossing    |            |
-|     | as current at those pins. With M7 straps 30  |              | drop is then estimated at about 1.1 mV.  | points, and the IR check   |            |
-|     | um apart, M6 over a 256x128 macro drops      |              |                                          | in the signoff run of      |            |
+|     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less (10.8 um in the grid), and | run of msl_lane with       |            |
+|     | no M6 drop, and the top sees the lane only   | only)        | the lane's analysis is fed at those      | sources at the crossing    |            |
+|     | as current at those pins. With M7 straps 30  |              | crossing points. The M6 drop is then     | points, and the IR check   |            |
+|     | um apart, M6 over a 256x128 macro drops      |              | estimated at about 1.1 mV.               | in the signoff run of      |            |
 |     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    |            |
 |     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | planned    |
-|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the sign- | (port budgets, port skew)  |            |
-|     | the top's 70 ps, the 300 ps output delay and | the result   | off command's at_mean_arrival), and the  | in the signoff run of      |            |
-|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | chip aligns its clock to that arrival,   | msl_top, and the flat      |            |
-|     | before any clock delay, and budgets counted  |              | an integration requirement. R9 is        | timing script              |            |
-|     | from the clock pin add R9's insertion delay  |              | budgeted from its own clock pin at 270   |                            |            |
-|     | on top.                                      |              | ps, so R9 with 5% OCV (284 ps), 70 ps,   |                            |            |
-|     |                                              |              | 300 ps and 20 ps make 674 ps.            |                            |            |
+|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  |            |
+|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      |            |
+|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      |            |
+|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              |            |
+|     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
+|     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |
+|     |                                              |              | ps, 300 ps and 20 ps make 674 ps.        |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | planned    |
 |     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in |            |
-|     | insertion delay later, so a path counted     |              | the top and at the lane, and the key     | the signoff run of         |            |
-|     | from the clock pin hides a hold miss.        |              | paths carry the hold buffers they need.  | msl_top, and the flat      |            |
-|     |                                              |              |                                          | timing script              |            |
+|     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         |            |
+|     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      |            |
+|     | miss.                                        |              |                                          | timing script              |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
