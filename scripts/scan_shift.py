@@ -317,7 +317,7 @@ def check_traces(module, report, level, partition_report):
     for chain in sorted(config["own"] + list(config["through"])):
         try:
             steps, inverters = trace_chain(module, loads, chain, config["through"])
-        except CheckError as error:
+        except (CheckError, OSError) as error:
             failures.append(str(error))
             continue
         end = steps[-1][1]
@@ -678,16 +678,19 @@ def main():
               f"{('inverted' if inverted else 'plain'):<9} {simulated:<14}")
     for failure in failures:
         print(f"FAIL {failure}")
-    failing = {failure.split(":")[0] for failure in failures if failure.startswith("chain ")}
-    print(f"scan shift {'FAIL' if failures else 'PASS'}: {len(expected) - len(failing)} of {len(expected)} "
-          f"chains as reported, {len(failures)} failures")
+    failing = sorted({int(failure.split(":")[0].split()[1]) for failure in failures
+                      if re.match(r"chain \d+:", failure)})
+    if failures:
+        print(f"scan shift FAIL: {len(failures)} failures, on chains {failing or 'none named'}")
+    else:
+        print(f"scan shift PASS: all {len(expected)} chains shift as reported")
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, OSError) as error:
         print(f"FAIL {error}")
         print("scan shift FAIL: the check could not run")
         sys.exit(1)
