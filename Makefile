@@ -147,6 +147,19 @@ $(addprefix early-,$(BLOCKS)): early-%: $(SYNTH_DIR)/%/1_synth.v
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early
 
 # ----------------------------------------------------------------------------
+# Lane supply feed points
+# ----------------------------------------------------------------------------
+
+# The crossings of the top's M7 straps with the lane's M6 pins, from both
+# floorplans. The committed copy must equal the one built here.
+.PHONY: power-sources
+power-sources: $(BUILD)/msl_lane/sources.toml
+	cp $< signoff/msl_lane.sources.toml
+
+$(BUILD)/msl_lane/sources.toml: scripts/lane_power_sources.py $(BUILD)/msl_top/2_floorplan.odb $(BUILD)/msl_lane/2_floorplan.odb
+	python3 scripts/lane_power_sources.py $(BUILD)/msl_top/2_floorplan.def $(BUILD)/msl_lane/2_floorplan.def > $@
+
+# ----------------------------------------------------------------------------
 # Reference model, test cases and layout
 # ----------------------------------------------------------------------------
 

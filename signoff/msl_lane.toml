@@ -3,7 +3,7 @@
 # Sign-off configuration of the lane partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/msl_lane.limits.toml"
+include = ["signoff/msl_lane.limits.toml", "signoff/msl_lane.sources.toml"]
 design  = "designs/msl_lane.json"
 
 [files]
@@ -90,3 +90,12 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The feed points in msl_lane.sources.toml come from the floorplans of both levels.
+[[rebuilt]]
+committed = "signoff/msl_lane.sources.toml"
+built     = "build/msl_lane/sources.toml"
