@@ -47,7 +47,9 @@ set cuckoo_master_height [expr {double([[[lindex $cuckoo_macros 0] getMaster] ge
 # Where the netlist is small, the macro regions and the least strips set the
 # width instead, and the utilization comes out below the target.
 set core_height   [expr {$core_rows * $row_height}]
-set region_width  [expr {4 * $fold_master_width + 2 * $channel_width}]
+set macro_grid    0.048
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+set region_width  [expr {2 * [snap_up [expr {2 * $fold_master_width + $channel_width + $macro_gap}] $macro_grid]}]
 set least_width   [expr {2 * $region_width + [tcl::mathop::+ {*}[dict values $strip_minimum]]}]
 set target_width  [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
 set core_width    [expr {ceil(max($target_width, $least_width) / $site_width) * $site_width}]
@@ -81,29 +83,33 @@ source $platform_dir/openRoad/make_tracks.tcl
 # -----------------------------------------------------------------------------
 
 # Pins sit on the macro's west edge, so the west column of a pair is
-# mirrored (MY) and both face the channel between them.
+# mirrored (MY) and both face the channel between them. Macros stand on
+# the 48 nm grid that puts their M4 pins on M4 tracks and their edges on
+# M5 tracks; off it the router finds no access to the pins.
 proc place_sram {inst x y orient} {
-  global dbu
+  global dbu macro_grid
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round([snap_up $x $macro_grid] * $dbu)}] [expr {round([snap_up $y $macro_grid] * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
+# Macros that meet back to back or stack keep a small gap, as their corners
+# and the pins at their ends break the router's spacing rules otherwise.
 proc column_x {region_x column} {
-  global fold_master_width channel_width
-  set pair [expr {$column / 2}]
-  set pair_x [expr {$region_x + $pair * (2 * $fold_master_width + $channel_width)}]
+  global fold_master_width channel_width macro_grid macro_gap
+  set pair_width [snap_up [expr {2 * $fold_master_width + $channel_width + $macro_gap}] $macro_grid]
+  set pair_x [expr {$region_x + ($column / 2) * $pair_width}]
   if {$column % 2 == 0} { return $pair_x }
-  return [expr {$pair_x + $fold_master_width + $channel_width}]
+  return [snap_up [expr {$pair_x + $fold_master_width + $channel_width}] $macro_grid]
 }
 
 proc column_orient {column} {
   return [expr {$column % 2 == 0 ? "MY" : "R0"}]
 }
 
-set fold_x   [expr {$core_margin + $west_strip}]
-set cuckoo_x [expr {$fold_x + $region_width + $middle_strip}]
-set south_y  [expr {$core_margin + $south_margin_rows * $row_height}]
+set fold_x   [snap_up [expr {$core_margin + $west_strip}] $macro_grid]
+set cuckoo_x [snap_up [expr {$fold_x + $region_width + $middle_strip}] $macro_grid]
+set south_y  [snap_up [expr {$core_margin + $south_margin_rows * $row_height}] $macro_grid]
 
 # Fold: column = 2 * way + bank, source table north, group table south
 foreach inst $fold_macros {
@@ -111,7 +117,7 @@ foreach inst $fold_macros {
     utl::error FLW 102 "Fold macro [$inst getName] has no table, way and bank in its name."
   }
   set column [expr {2 * $way + $bank}]
-  set y [expr {$table == $fold_north_table ? $south_y + $fold_master_height : $south_y}]
+  set y [expr {$table == $fold_north_table ? $south_y + $fold_master_height + $macro_gap : $south_y}]
   place_sram $inst [column_x $fold_x $column] $y [column_orient $column]
 }
 
@@ -120,7 +126,7 @@ foreach inst $cuckoo_macros {
   if {![regexp $cuckoo_role_pattern [string map {\\ {}} [$inst getName]] -> way bank]} {
     utl::error FLW 103 "Cuckoo macro [$inst getName] has no way and bank in its name."
   }
-  set y [expr {$south_y + (3 - $bank) * $cuckoo_master_height}]
+  set y [expr {$south_y + (3 - $bank) * ($cuckoo_master_height + $macro_gap)}]
   place_sram $inst [column_x $cuckoo_x $way] $y [column_orient $way]
 }
 
@@ -145,7 +151,7 @@ foreach pair {0 1} {
   set x1 [expr {$x0 + $channel_width}]
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($south_y * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($south_y + 4 * $cuckoo_master_height) * $dbu)}]]
+    [expr {round($x1 * $dbu)}] [expr {round(($south_y + 4 * $cuckoo_master_height + 3 * $macro_gap) * $dbu)}]]
   $blockage setMaxDensity [expr {100 * $cuckoo_channel_density}]
 }
 
@@ -165,8 +171,8 @@ proc port_names {patterns} {
   return $names
 }
 
-set fold_end   [expr {$fold_x + $region_width}]
-set cuckoo_end [expr {$cuckoo_x + $region_width}]
+set fold_end   [expr {[column_x $fold_x 3] + $fold_master_width}]
+set cuckoo_end [expr {[column_x $cuckoo_x 3] + $fold_master_width}]
 set_io_pin_constraint -region left:* \
   -pin_names [port_names {key_*}]
 set_io_pin_constraint -region right:* \

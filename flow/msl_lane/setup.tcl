@@ -37,6 +37,7 @@ set core_margin        0.54
 set core_rows          678
 set macro_halo         2.0
 set channel_width      20.0
+set macro_gap          0.48
 set south_margin_rows  28
 set strip_shares       {west 0.45 middle 0.40 east 0.15}
 set strip_minimum      {west 20.0 middle 16.0 east 14.0}

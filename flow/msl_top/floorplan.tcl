@@ -104,7 +104,7 @@ set band_left  [expr {$core_margin + $edge_strip}]
 set band_right [expr {$core_margin + $core_width - $edge_strip}]
 set spare      [expr {$band_right - $band_left - 2 * $pair_width - $count_width}]
 set engine_gap [snap [expr {$spare * $engine_share}] $track_x]
-set stack_y    [snap [expr {$band_y + ($band_height - 2 * $shadow_height) / 2}] $track_y]
+set stack_y    [snap [expr {$band_y + ($band_height - 2 * $shadow_height - $macro_gap) / 2}] $track_y]
 
 proc shadow_column_x {column} {
   global band_left pair_width engine_gap shadow_width channel_width
@@ -120,7 +120,7 @@ foreach inst $shadows {
   }
   set column [expr {[dict get $shadow_columns $table] + ($table == "cuckoo" ? $way / 2 : 0)}]
   set north  [expr {$way % 2 == 0}]
-  set y [expr {$north ? $stack_y + $shadow_height : $stack_y}]
+  set y [expr {$north ? [snap_up [expr {$stack_y + $shadow_height + $macro_gap}] $track_y] : $stack_y}]
   place_fixed $inst [shadow_column_x $column] $y [expr {$column % 2 ? "R0" : "MY"}]
 }
 

@@ -43,6 +43,7 @@ set edge_strip         16.0
 set macro_halo         2.0
 set lane_halo          2.0
 set channel_width      20.0
+set macro_gap          0.48
 set engine_share       0.67
 
 # Shadow roles from instance paths: {table way}; pair 0 holds the fold
