@@ -8,26 +8,23 @@
 OPENROAD ?= openroad
 
 FLOW_LIB     := $(wildcard flow/lib/*.tcl)
-FLOW_STAGES  := floorplan place cts grt route finish
+FLOW_STAGES  := floorplan place cts route finish
 
 # Stage outputs, inputs and scripts
 stage_floorplan := 2_floorplan
 stage_place     := 3_place
 stage_cts       := 4_cts
-stage_grt       := 5_1_grt
 stage_route     := 5_route
 stage_finish    := 6_final
 
 script_floorplan := floorplan pdn
 script_place     := place
 script_cts       := clock
-script_grt       := route
 script_route     := route
 script_finish    := finish
 
 input_place  := 2_floorplan
 input_cts    := 3_place
-input_grt    := 4_cts
 input_route  := 4_cts
 input_finish := 5_route
 
@@ -79,9 +76,9 @@ $(foreach block,$(BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rul
 # Lane views for the top
 # ----------------------------------------------------------------------------
 
-# The abstract comes from the latest lane stage that make was asked for;
-# placement is the earliest from which the top may start.
-LANE_VIEW_SOURCE ?= 3_place
+# The abstract and timing models come from the routed lane; placement
+# (3_place) is the earliest stage from which the top may start.
+LANE_VIEW_SOURCE ?= 5_route
 
 .PHONY: views-msl_lane
 views-msl_lane: $(BUILD)/msl_lane/views/msl_lane.lef

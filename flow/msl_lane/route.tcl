@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # route.tcl
-# Lane global route, timing on routed estimates
+# Lane global and detailed route, timing repair on routes
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,8 +12,25 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
 
-# Timing on the routes
+# Repair on routed estimates, then route the changes again
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 save_stage 5_1_grt
+
+# Detailed route
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+save_stage 5_route
+
+# Timing on extracted wires; the database is saved first, since extraction
+# drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_stage_timing 5_route

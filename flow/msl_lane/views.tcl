@@ -23,10 +23,17 @@ foreach line [split [read $original] \n] {
 }
 close $original
 close $filtered
+# Behind the tree the clock is propagated, and routed wires are extracted.
+set built [expr {[string index $source 0] >= 4}]
+set ::clock_tree_built $built
 read_sdc $view_dir/$block_name.views.sdc
 set_wire_values
-
-estimate_parasitics -placement
+if {$built} { set_propagated_clock [all_clocks] }
+if {[file exists $build_dir/$source.spef]} {
+  read_spef $build_dir/$source.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Abstract: every layer that the lane uses is blocked over the whole lane, so
 # the top crosses it on M7 alone.
