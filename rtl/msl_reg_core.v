@@ -113,10 +113,12 @@ module msl_reg_core (
 
   // Answer data
   // Held, never reset, so that an answer already on its way to the front end
-  // when the core is reset still carries the data that was read.
+  // when the core is reset still carries the data that was read. The gate is
+  // open in reset like every other, which reloads the same value because the
+  // register file's read data changes only with an access.
   msl_clock_gate u_answer_data_gate (
     .clk         (clk),
-    .enable      (access_done),
+    .enable      (access_done | reset),
     .test_enable (scan_en),
     .gated_clk   (answer_data_clk)
   );

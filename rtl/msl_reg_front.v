@@ -29,6 +29,8 @@ module msl_reg_front (
   wire       core_alive_sync;
   wire       launch;
   wire       accept;
+  wire       ack_drop;
+  wire       withdraw;
   wire       request_clk;
   wire       read_data_clk;
 
@@ -44,9 +46,12 @@ module msl_reg_front (
   // Handshake
   // A new request waits until the previous answer has fallen. An answer whose
   // sequence bit differs from the request's is left over from before a reset
-  // and is ignored.
-  assign launch = reg_req & ~request & ~reg_ack & ~answer_sync & core_alive_sync;
-  assign accept = request & answer_sync & (answer_sequence_sync == request_sequence);
+  // and is ignored, and so is every answer while the core is seen in reset.
+  // A request that the host drops before its acknowledge, as it does when it
+  // resets the port, is withdrawn and never acknowledged.
+  assign launch   = reg_req & ~request & ~reg_ack & ~answer_sync & core_alive_sync;
+  assign accept   = request & reg_req & answer_sync & core_alive_sync & (answer_sequence_sync == request_sequence);
+  assign withdraw = request & ~reg_req;
 
   always @(posedge reg_clk) begin
     if (reset) begin
@@ -62,7 +67,10 @@ module msl_reg_front (
         request <= 1'b0;
         reg_ack <= 1'b1;
       end
-      if (reg_ack & ~reg_req) begin
+      if (withdraw) begin
+        request <= 1'b0;
+      end
+      if (ack_drop) begin
         reg_ack <= 1'b0;
       end
     end
@@ -84,15 +92,18 @@ module msl_reg_front (
   end
 
   // Read data
+  // Valid while reg_ack is high and 0 otherwise.
+  assign ack_drop = reg_ack & ~reg_req;
+
   msl_clock_gate u_read_data_gate (
     .clk         (reg_clk),
-    .enable      (accept | reset),
+    .enable      (accept | ack_drop | reset),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
   always @(posedge read_data_clk) begin
-    if (reset) begin
+    if (reset | ~accept) begin
       reg_rdata <= 32'd0;
     end else begin
       reg_rdata <= answer_data;
