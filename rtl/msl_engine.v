@@ -49,19 +49,19 @@ module msl_engine #(
   wire         copy_clk;
 
   // Control
-  wire         source_zero;
-  wire         group_zero;
+  reg          source_zero;
+  reg          group_zero;
   wire         clear;
   wire         clear_rows;
   wire [10:0]  clear_address;
   wire         fold_lookup;
   wire         scan_start;
   wire         fold_scan_compare;
-  wire [5:0]   scan_index;
+  wire [5:0]   scan_index_next;
   wire [1:0]   fold_access_read;
   wire [1:0]   fold_access_write;
   wire [1:0]   fold_stash_write;
-  wire [10:0]  fold_access_id;
+  wire [9:0]   fold_access_id;
   wire [10:0]  source_id;
   wire [10:0]  group_id;
   wire         window_zero;
@@ -122,8 +122,10 @@ module msl_engine #(
   wire         count_update_down;
   wire [10:0]  count_address;
   wire [25:0]  count_word;
-  wire [12:0]  source_count;
-  wire [12:0]  group_count;
+  wire         source_one;
+  wire         source_full;
+  wire         group_one;
+  wire         group_full;
 
   // Write bus
   wire         load_fold;
@@ -160,8 +162,12 @@ module msl_engine #(
     group  <= arg_group;
   end
 
-  assign source_zero = ~(|source);
-  assign group_zero  = ~(|group);
+  // Zero checks, registered off the copy's fan-out
+  always @(posedge clk) begin
+    source_zero <= ~(|source);
+    group_zero  <= ~(|group);
+  end
+
   assign key         = {vlan, source_id, group_id};
 
   // Sequencer
@@ -187,7 +193,7 @@ module msl_engine #(
     .fold_lookup         (fold_lookup),
     .scan_start          (scan_start),
     .fold_scan_compare   (fold_scan_compare),
-    .scan_index          (scan_index),
+    .scan_index_next     (scan_index_next),
     .fold_access_read    (fold_access_read),
     .fold_access_write   (fold_access_write),
     .fold_stash_write    (fold_stash_write),
@@ -229,8 +235,10 @@ module msl_engine #(
     .count_update_group  (count_update_group),
     .count_update_down   (count_update_down),
     .count_address       (count_address),
-    .source_count        (source_count),
-    .group_count         (group_count),
+    .source_one          (source_one),
+    .source_full         (source_full),
+    .group_one           (group_one),
+    .group_full          (group_full),
     .load_fold           (load_fold),
     .fold_table          (fold_table),
     .fold_id             (fold_id),
@@ -259,56 +267,56 @@ module msl_engine #(
   msl_engine_fold #(
     .S (S)
   ) u_source (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .clear        (clear),
-    .clear_rows   (clear_rows),
-    .clear_row    (clear_address[7:0]),
-    .address      (source),
-    .lookup       (fold_lookup),
-    .scan_start   (scan_start),
-    .scan_compare (fold_scan_compare),
-    .scan_index   (scan_index[4:0]),
-    .access_read  (fold_access_read[0]),
-    .access_write (fold_access_write[0]),
-    .access_id    (fold_access_id[9:0]),
-    .stash_write  (fold_stash_write[0]),
-    .write_data   (wr_fold_data),
-    .found        (source_found),
-    .found_id     (source_found_id),
-    .allocate_ok  (source_allocate_ok),
-    .allocate_id  (source_allocate_id),
-    .read_entry   (source_read_entry),
-    .stash_entry  (source_stash_entry)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .clear           (clear),
+    .clear_rows      (clear_rows),
+    .clear_row       (clear_address[7:0]),
+    .address         (source),
+    .lookup          (fold_lookup),
+    .scan_start      (scan_start),
+    .scan_compare    (fold_scan_compare),
+    .scan_index_next (scan_index_next[4:0]),
+    .access_read     (fold_access_read[0]),
+    .access_write    (fold_access_write[0]),
+    .access_id       (fold_access_id),
+    .stash_write     (fold_stash_write[0]),
+    .write_data      (wr_fold_data),
+    .found           (source_found),
+    .found_id        (source_found_id),
+    .allocate_ok     (source_allocate_ok),
+    .allocate_id     (source_allocate_id),
+    .read_entry      (source_read_entry),
+    .stash_entry     (source_stash_entry)
   );
 
   // Group fold table
   msl_engine_fold #(
     .S (S)
   ) u_group (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .clear        (clear),
-    .clear_rows   (clear_rows),
-    .clear_row    (clear_address[7:0]),
-    .address      (group),
-    .lookup       (fold_lookup),
-    .scan_start   (scan_start),
-    .scan_compare (fold_scan_compare),
-    .scan_index   (scan_index[4:0]),
-    .access_read  (fold_access_read[1]),
-    .access_write (fold_access_write[1]),
-    .access_id    (fold_access_id[9:0]),
-    .stash_write  (fold_stash_write[1]),
-    .write_data   (wr_fold_data),
-    .found        (group_found),
-    .found_id     (group_found_id),
-    .allocate_ok  (group_allocate_ok),
-    .allocate_id  (group_allocate_id),
-    .read_entry   (group_read_entry),
-    .stash_entry  (group_stash_entry)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .clear           (clear),
+    .clear_rows      (clear_rows),
+    .clear_row       (clear_address[7:0]),
+    .address         (group),
+    .lookup          (fold_lookup),
+    .scan_start      (scan_start),
+    .scan_compare    (fold_scan_compare),
+    .scan_index_next (scan_index_next[4:0]),
+    .access_read     (fold_access_read[1]),
+    .access_write    (fold_access_write[1]),
+    .access_id       (fold_access_id),
+    .stash_write     (fold_stash_write[1]),
+    .write_data      (wr_fold_data),
+    .found           (group_found),
+    .found_id        (group_found_id),
+    .allocate_ok     (group_allocate_ok),
+    .allocate_id     (group_allocate_id),
+    .read_entry      (group_read_entry),
+    .stash_entry     (group_stash_entry)
   );
 
   // Cuckoo probe sources
@@ -345,7 +353,7 @@ module msl_engine #(
     .probe_word        (probe_word),
     .scan_start        (scan_start),
     .scan_compare      (cuckoo_scan_compare),
-    .scan_index        (scan_index),
+    .scan_index_next   (scan_index_next),
     .stash_found       (stash_found),
     .stash_found_index (stash_found_index),
     .stash_free_any    (stash_free_any),
@@ -391,8 +399,10 @@ module msl_engine #(
     .update_down   (count_update_down),
     .address       (count_address),
     .count_word    (count_word),
-    .source_count  (source_count),
-    .group_count   (group_count)
+    .source_one    (source_one),
+    .source_full   (source_full),
+    .group_one     (group_one),
+    .group_full    (group_full)
   );
 
   // Write data

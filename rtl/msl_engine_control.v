@@ -31,11 +31,11 @@ module msl_engine_control #(
   output wire        fold_lookup,
   output wire        scan_start,
   output wire        fold_scan_compare,
-  output reg  [5:0]  scan_index,
+  output reg  [5:0]  scan_index_next,
   output wire [1:0]  fold_access_read,
   output wire [1:0]  fold_access_write,
   output wire [1:0]  fold_stash_write,
-  output wire [10:0] fold_access_id,
+  output wire [9:0]  fold_access_id,
   input  wire        source_found,
   input  wire [10:0] source_found_id,
   input  wire        source_allocate_ok,
@@ -79,8 +79,10 @@ module msl_engine_control #(
   output wire        count_update_group,
   output wire        count_update_down,
   output wire [10:0] count_address,
-  input  wire [12:0] source_count,
-  input  wire [12:0] group_count,
+  input  wire        source_one,
+  input  wire        source_full,
+  input  wire        group_one,
+  input  wire        group_full,
 
   // Write bus
   output wire        load_fold,
@@ -113,28 +115,33 @@ module msl_engine_control #(
   localparam [4:0] CLEAR        = 5'd0;
   localparam [4:0] IDLE         = 5'd1;
   localparam [4:0] DECODE       = 5'd2;
-  localparam [4:0] FOLD_LOOKUP  = 5'd3;
-  localparam [4:0] FOLD_SCAN    = 5'd4;
-  localparam [4:0] FOLD_SETTLE  = 5'd5;
-  localparam [4:0] FOLD_DECIDE  = 5'd6;
-  localparam [4:0] KEY_HASH     = 5'd7;
-  localparam [4:0] KEY_LOOKUP   = 5'd8;
-  localparam [4:0] KEY_SCAN     = 5'd9;
-  localparam [4:0] KEY_SETTLE   = 5'd10;
-  localparam [4:0] KEY_DECIDE   = 5'd11;
-  localparam [4:0] SEARCH       = 5'd12;
-  localparam [4:0] COUNT_READ   = 5'd13;
-  localparam [4:0] COUNT_WAIT   = 5'd14;
-  localparam [4:0] COUNT_CHECK  = 5'd15;
-  localparam [4:0] STEP         = 5'd16;
-  localparam [4:0] MOVE_READ    = 5'd17;
-  localparam [4:0] MOVE_WAIT    = 5'd18;
-  localparam [4:0] MOVE_LOAD    = 5'd19;
-  localparam [4:0] SHADOW_READ  = 5'd20;
-  localparam [4:0] SHADOW_WRITE = 5'd21;
-  localparam [4:0] SEND         = 5'd22;
-  localparam [4:0] HOLD         = 5'd23;
-  localparam [4:0] FINISH       = 5'd24;
+  localparam [4:0] FOLD_HASH    = 5'd3;
+  localparam [4:0] FOLD_LOOKUP  = 5'd4;
+  localparam [4:0] FOLD_SCAN    = 5'd5;
+  localparam [4:0] FOLD_SETTLE  = 5'd6;
+  localparam [4:0] FOLD_LATE    = 5'd7;
+  localparam [4:0] FOLD_DECIDE  = 5'd8;
+  localparam [4:0] KEY_HASH     = 5'd9;
+  localparam [4:0] KEY_INDEX    = 5'd10;
+  localparam [4:0] KEY_LOOKUP   = 5'd11;
+  localparam [4:0] KEY_SCAN     = 5'd12;
+  localparam [4:0] KEY_SETTLE   = 5'd13;
+  localparam [4:0] KEY_LATE     = 5'd14;
+  localparam [4:0] KEY_DECIDE   = 5'd15;
+  localparam [4:0] SEARCH       = 5'd16;
+  localparam [4:0] COUNT_READ   = 5'd17;
+  localparam [4:0] COUNT_WAIT   = 5'd18;
+  localparam [4:0] COUNT_CHECK  = 5'd19;
+  localparam [4:0] COUNT_WRITE  = 5'd20;
+  localparam [4:0] STEP         = 5'd21;
+  localparam [4:0] MOVE_READ    = 5'd22;
+  localparam [4:0] MOVE_WAIT    = 5'd23;
+  localparam [4:0] MOVE_LOAD    = 5'd24;
+  localparam [4:0] SHADOW_READ  = 5'd25;
+  localparam [4:0] SHADOW_WRITE = 5'd26;
+  localparam [4:0] SEND         = 5'd27;
+  localparam [4:0] HOLD         = 5'd28;
+  localparam [4:0] FINISH       = 5'd29;
 
   // Operations
   localparam [1:0] INSERT = 2'd0;
@@ -161,9 +168,8 @@ module msl_engine_control #(
   localparam [3:0] CODE_OPCODE    = 4'd7;
   localparam [3:0] CODE_OVERFLOW  = 4'd8;
 
-  localparam [12:0] COUNT_LIMIT = 13'd8191;
-
   reg  [4:0]  state;
+  reg  [5:0]  scan_index;
   reg  [1:0]  opcode;
   reg  [1:0]  operation;
   reg  [3:0]  code;
@@ -214,7 +220,7 @@ module msl_engine_control #(
   assign window_cuckoo = (window_space == 3'd2);
   assign window_count  = (window_space == 3'd3);
 
-  assign fold_access_id         = window_issue ? window_entry[10:0] : wr_fold_id;
+  assign fold_access_id         = window_issue ? window_entry[9:0] : wr_fold_id[9:0];
   assign fold_access_read[0]    = (window_issue & window_fold & window_in_range & ~window_space[0]) |
                                   ((state == SHADOW_READ) & ~wr_fold_table & ~wr_fold_id[10] & pending_fold);
   assign fold_access_read[1]    = (window_issue & window_fold & window_in_range & window_space[0]) |
@@ -244,8 +250,8 @@ module msl_engine_control #(
   end
 
   // Counts
-  assign count_read         = ((state == COUNT_READ)) | (window_issue & window_count & window_in_range);
-  assign count_update       = (state == COUNT_CHECK) & count_step[1];
+  assign count_read         = (state == COUNT_READ) | (window_issue & window_count & window_in_range);
+  assign count_update       = (state == COUNT_WRITE);
   assign count_update_group = count_step[0];
   assign count_update_down  = deleting;
   assign count_address      = window_issue ? window_entry[10:0] : (count_step[0] ? group_id : source_id);
@@ -257,7 +263,7 @@ module msl_engine_control #(
   always @(*) begin
     match_way = key_match[0] ? 2'd0 : (key_match[1] ? 2'd1 : (key_match[2] ? 2'd2 : 2'd3));
     free_way  = slot_free[0] ? 2'd0 : (slot_free[1] ? 2'd1 : (slot_free[2] ? 2'd2 : 2'd3));
-    first_way   = stored ? match_way : free_way;
+    first_way = stored ? match_way : free_way;
   end
 
   always @(*) begin
@@ -333,6 +339,21 @@ module msl_engine_control #(
     end
   end
 
+  // Stash scan pointer
+  // Each table keeps its own copy of the pointer beside its stash, loaded
+  // from this next value.
+  always @(*) begin
+    if (window_start) begin
+      scan_index_next = window_entry[5:0];
+    end else if ((state == FOLD_LOOKUP) | (state == KEY_LOOKUP)) begin
+      scan_index_next = 6'd0;
+    end else if ((state == FOLD_SCAN) | (state == KEY_SCAN)) begin
+      scan_index_next = scan_index + 6'd1;
+    end else begin
+      scan_index_next = scan_index;
+    end
+  end
+
   // Sequencer
   always @(posedge clk) begin
     if (reset) begin
@@ -360,9 +381,7 @@ module msl_engine_control #(
       result_group    <= 11'd0;
       result_location <= 13'd0;
     end else begin
-      if (window_start) begin
-        scan_index <= window_entry[5:0];
-      end
+      scan_index <= scan_index_next;
       case (state)
         CLEAR: begin
           clear_address <= clear_address + 11'd1;
@@ -380,32 +399,42 @@ module msl_engine_control #(
         end
 
         // Opcode and zero address checks
+        // The zero flags are registered from the copy, so they are taken in
+        // the cycle after the opcode.
         DECODE: begin
           source_new <= 1'b0;
           group_new  <= 1'b0;
           if ((opcode == 2'd0) | (opcode == 2'd3)) begin
             code  <= CODE_OPCODE;
             state <= FINISH;
-          end else if (source_zero | group_zero) begin
+          end else begin
+            state <= FOLD_HASH;
+          end
+        end
+
+        // Fold lookup of source and group
+        // The row hashes take two cycles from the copy, and stash matches
+        // land two cycles after their index.
+        FOLD_HASH: begin
+          if (source_zero | group_zero) begin
             code  <= CODE_ZERO;
             state <= FINISH;
           end else begin
             state <= FOLD_LOOKUP;
           end
         end
-
-        // Fold lookup of source and group
         FOLD_LOOKUP: begin
-          scan_index <= 6'd0;
-          state      <= FOLD_SCAN;
+          state <= FOLD_SCAN;
         end
         FOLD_SCAN: begin
-          scan_index <= scan_index + 6'd1;
           if (scan_index == S - 1) begin
             state <= FOLD_SETTLE;
           end
         end
         FOLD_SETTLE: begin
+          state <= FOLD_LATE;
+        end
+        FOLD_LATE: begin
           state <= FOLD_DECIDE;
         end
         FOLD_DECIDE: begin
@@ -426,19 +455,23 @@ module msl_engine_control #(
 
         // Cuckoo lookup of the key
         KEY_HASH: begin
+          state <= KEY_INDEX;
+        end
+        KEY_INDEX: begin
           state <= KEY_LOOKUP;
         end
         KEY_LOOKUP: begin
-          scan_index <= 6'd0;
-          state      <= KEY_SCAN;
+          state <= KEY_SCAN;
         end
         KEY_SCAN: begin
-          scan_index <= scan_index + 6'd1;
           if (scan_index == 2 * S - 1) begin
             state <= KEY_SETTLE;
           end
         end
         KEY_SETTLE: begin
+          state <= KEY_LATE;
+        end
+        KEY_LATE: begin
           state <= KEY_DECIDE;
         end
         KEY_DECIDE: begin
@@ -498,23 +531,30 @@ module msl_engine_control #(
           state      <= COUNT_READ;
           case (count_step)
             2'd0: begin
-              source_flag <= deleting ? (source_count == 13'd1) : (source_count == COUNT_LIMIT);
+              source_flag <= deleting ? source_one : source_full;
             end
             2'd1: begin
-              group_flag <= deleting ? (group_count == 13'd1) : (group_count == COUNT_LIMIT);
-              if (~deleting & (source_flag | (group_count == COUNT_LIMIT))) begin
+              group_flag <= deleting ? group_one : group_full;
+              if (~deleting & (source_flag | group_full)) begin
                 code  <= CODE_OVERFLOW;
                 state <= FINISH;
               end
             end
-            2'd2: begin
-            end
             default: begin
-              write_step <= STEP_SOURCE;
-              move_level <= place_stash ? 3'd0 : path_length;
-              state      <= STEP;
+              count_step <= count_step;
+              state      <= COUNT_WRITE;
             end
           endcase
+        end
+        COUNT_WRITE: begin
+          count_step <= count_step + 2'd1;
+          if (count_step == 2'd3) begin
+            write_step <= STEP_SOURCE;
+            move_level <= place_stash ? 3'd0 : path_length;
+            state      <= STEP;
+          end else begin
+            state <= COUNT_READ;
+          end
         end
 
         // Writes, one per slot

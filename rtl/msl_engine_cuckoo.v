@@ -21,7 +21,7 @@ module msl_engine_cuckoo #(
   output reg  [63:0] probe_word,
   input  wire        scan_start,
   input  wire        scan_compare,
-  input  wire [5:0]  scan_index,
+  input  wire [5:0]  scan_index_next,
   output wire        stash_found,
   output wire [5:0]  stash_found_index,
   output wire        stash_free_any,
@@ -36,52 +36,60 @@ module msl_engine_cuckoo #(
 
   localparam ENTRIES = 2 * S;
 
+  reg  [33:0]        key_q;
   reg  [9:0]         index_q [0:3];
   reg  [3:0]         read_valid;
   reg  [1:0]         read_bank [0:3];
+  reg  [5:0]         scan_index;
+  reg                scan_match;
+  reg  [5:0]         scan_last;
   reg                found_q;
   reg  [5:0]         found_index_q;
-  reg  [63:0]        first_word;
+  wire [63:0]        slot_word [0:3];
+  reg  [3:0]         last_ways;
   wire [9:0]         hash_index [0:3];
   wire [255:0]       read_row [0:3];
   wire [255:0]       write_row [0:3];
   wire [63:0]        word [0:3];
-  wire [3:0]         word_match;
+  wire [3:0]         word_clk;
   wire [3:0]         macro_write;
   wire [3:0]         macro_enable;
   wire [7:0]         macro_row [0:3];
   wire [ENTRIES-1:0] stash_valid;
   wire [63:0]        valid_padded;
-  wire               stash_match;
-  wire               probe_word_clk;
   integer            i;
 
   // Candidate indices of the key, one per way
+  // The key is registered here first, away from the fan-out of the IDs.
+  always @(posedge clk) begin
+    key_q <= key;
+  end
+
   msl_cuckoo_hash #(
     .POLY (10'h233)
   ) u_hash0 (
-    .key   (key),
+    .key   (key_q),
     .index (hash_index[0])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h3D9)
   ) u_hash1 (
-    .key   (key),
+    .key   (key_q),
     .index (hash_index[1])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h175)
   ) u_hash2 (
-    .key   (key),
+    .key   (key_q),
     .index (hash_index[2])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h2B9)
   ) u_hash3 (
-    .key   (key),
+    .key   (key_q),
     .index (hash_index[3])
   );
 
@@ -117,50 +125,67 @@ module msl_engine_cuckoo #(
         .read_data  (read_row[w])
       );
 
-      // Bank select and key compare
+      // Bank select
+      // The selected word is registered, and the compares work on the
+      // register in the next cycle.
       assign word[w] = (read_bank[w] == 2'd0) ? read_row[w][63:0] :
                        (read_bank[w] == 2'd1) ? read_row[w][127:64] :
                        (read_bank[w] == 2'd2) ? read_row[w][191:128] : read_row[w][255:192];
-
-      assign word_match[w] = word[w][62] & (word[w][61:28] == key);
 
       always @(posedge clk) begin
         if (reset) begin
           read_valid[w] <= 1'b0;
           read_bank[w]  <= 2'd0;
-          key_match[w]  <= 1'b0;
-          slot_free[w]  <= 1'b0;
         end else begin
           read_valid[w] <= probe_ways[w] & ~macro_write[w] & ~clear_rows;
           read_bank[w]  <= probe_index[10*w+9:10*w+8];
-          if (read_valid[w]) begin
-            key_match[w] <= word_match[w];
-            slot_free[w] <= ~word[w][62];
-          end
         end
+      end
+
+      msl_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_valid[w] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[w])
+      );
+
+      reg [63:0] held_word;
+
+      always @(posedge word_clk[w]) begin
+        held_word <= word[w];
+      end
+
+      assign slot_word[w] = held_word;
+
+      // Key compare, registered
+      always @(posedge clk) begin
+        key_match[w] <= slot_word[w][62] & (slot_word[w][61:28] == key_q);
+        slot_free[w] <= ~slot_word[w][62];
       end
     end
   endgenerate
 
-  // Word of the lowest way read, for single-slot reads
+  // Word of the lowest way read last, for single-slot reads
+  always @(posedge clk) begin
+    if (reset) begin
+      last_ways <= 4'd0;
+    end else if (|read_valid) begin
+      last_ways <= read_valid;
+    end
+  end
+
   always @(*) begin
-    first_word = 64'd0;
+    probe_word = 64'd0;
     for (i = 3; i >= 0; i = i - 1) begin
-      if (read_valid[i]) begin
-        first_word = word[i];
+      if (last_ways[i]) begin
+        probe_word = slot_word[i];
       end
     end
   end
 
-  msl_clock_gate u_probe_word_gate (
-    .clk         (clk),
-    .enable      ((|read_valid) | reset),
-    .test_enable (scan_en),
-    .gated_clk   (probe_word_clk)
-  );
-
-  always @(posedge probe_word_clk) begin
-    probe_word <= first_word;
+  // Scan pointer copy
+  always @(posedge clk) begin
+    scan_index <= scan_index_next;
   end
 
   // Stash copy
@@ -185,16 +210,27 @@ module msl_engine_cuckoo #(
   );
 
   // Stash scan, one entry a cycle, first match kept
+  // The compare is registered before it is taken, so a match lands two
+  // cycles after its index.
   assign valid_padded = {{(64 - ENTRIES){1'b0}}, stash_valid};
-  assign stash_match  = scan_compare & valid_padded[scan_index] & (stash_entry[61:28] == key);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      scan_match <= 1'b0;
+      scan_last  <= 6'd0;
+    end else begin
+      scan_match <= scan_compare & valid_padded[scan_index] & (stash_entry[61:28] == key_q);
+      scan_last  <= scan_index;
+    end
+  end
 
   always @(posedge clk) begin
     if (reset | scan_start) begin
       found_q       <= 1'b0;
       found_index_q <= 6'd0;
-    end else if (stash_match & ~found_q) begin
+    end else if (scan_match & ~found_q) begin
       found_q       <= 1'b1;
-      found_index_q <= scan_index;
+      found_index_q <= scan_last;
     end
   end
 

@@ -16,29 +16,37 @@ module msl_engine_fold #(
   input  wire         lookup,
   input  wire         scan_start,
   input  wire         scan_compare,
-  input  wire [4:0]   scan_index,
+  input  wire [4:0]   scan_index_next,
   input  wire         access_read,
   input  wire         access_write,
   input  wire [9:0]   access_id,
   input  wire         stash_write,
   input  wire [127:0] write_data,
-  output wire         found,
-  output wire [10:0]  found_id,
-  output wire         allocate_ok,
-  output wire [10:0]  allocate_id,
+  output reg          found,
+  output reg  [10:0]  found_id,
+  output reg          allocate_ok,
+  output reg  [10:0]  allocate_id,
   output wire [127:0] read_entry,
   output wire [127:0] stash_entry
 );
 
   reg  [7:0]   row [0:1];
-  reg  [3:0]   slot_match;
-  reg  [3:0]   slot_free;
+  reg  [15:0]  quarter_match;
+  reg  [15:0]  quarter_free;
+  wire [3:0]   slot_match;
+  wire [3:0]   slot_free;
   reg          lookup_valid;
   reg  [1:0]   read_valid;
   reg          read_way;
   reg          read_bank;
+  reg  [4:0]   scan_index;
+  reg          scan_valid;
+  reg  [3:0]   scan_quarter;
+  reg  [4:0]   scan_last;
   reg          stash_found;
   reg  [4:0]   stash_found_index;
+  reg  [7:0]   partial_row0 [0:3];
+  reg  [7:0]   partial_row1 [0:3];
   wire [7:0]   hash_row [0:1];
   wire [255:0] read_row [0:1];
   wire [255:0] write_row [0:1];
@@ -46,8 +54,8 @@ module msl_engine_fold #(
   wire [1:0]   macro_write;
   wire [7:0]   macro_row [0:1];
   wire [127:0] candidate [0:3];
-  wire [3:0]   candidate_match;
-  wire [3:0]   candidate_free;
+  wire [15:0]  candidate_match;
+  wire [15:0]  candidate_free;
   wire         stash_free_any;
   wire [4:0]   stash_free_index;
   wire [S-1:0] stash_valid;
@@ -57,19 +65,43 @@ module msl_engine_fold #(
   wire [1:0]   free_slot;
 
   // Row hashes
-  msl_fold_hash #(
-    .POLY (8'h07)
-  ) u_hash0 (
-    .address (address),
-    .row     (hash_row[0])
-  );
+  // The hash is linear, so each quarter of the address is hashed alone and
+  // the four partial rows are added in the next cycle. This keeps the XOR
+  // trees off the wide fan-out of the command copy.
+  genvar q;
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_quarter
+      wire [127:0] part;
+      wire [7:0]   part_row0;
+      wire [7:0]   part_row1;
 
-  msl_fold_hash #(
-    .POLY (8'h1D)
-  ) u_hash1 (
-    .address (address),
-    .row     (hash_row[1])
-  );
+      localparam [127:0] MASK = {96'd0, 32'hFFFFFFFF} << (32 * q);
+
+      assign part = address & MASK;
+
+      msl_fold_hash #(
+        .POLY (8'h07)
+      ) u_hash0 (
+        .address (part),
+        .row     (part_row0)
+      );
+
+      msl_fold_hash #(
+        .POLY (8'h1D)
+      ) u_hash1 (
+        .address (part),
+        .row     (part_row1)
+      );
+
+      always @(posedge clk) begin
+        partial_row0[q] <= part_row0;
+        partial_row1[q] <= part_row1;
+      end
+    end
+  endgenerate
+
+  assign hash_row[0] = partial_row0[0] ^ partial_row0[1] ^ partial_row0[2] ^ partial_row0[3];
+  assign hash_row[1] = partial_row1[0] ^ partial_row1[1] ^ partial_row1[2] ^ partial_row1[3];
 
   always @(posedge clk) begin
     row[0] <= hash_row[0];
@@ -120,25 +152,38 @@ module msl_engine_fold #(
   assign candidate[2] = read_row[1][127:0];
   assign candidate[3] = read_row[1][255:128];
 
+  // Each candidate is compared by quarters in the read cycle and the
+  // quarters are joined in the next, to keep the wide compares off the
+  // macro's read path.
   genvar c;
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_candidate
-      assign candidate_match[c] = (candidate[c] == address);
-      assign candidate_free[c]  = ~(|candidate[c]);
+      for (q = 0; q < 4; q = q + 1) begin : g_quarter
+        assign candidate_match[4*c+q] = (candidate[c][32*q +: 32] == address[32*q +: 32]);
+        assign candidate_free[4*c+q]  = ~(|candidate[c][32*q +: 32]);
+      end
+
+      assign slot_match[c] = &quarter_match[4*c +: 4];
+      assign slot_free[c]  = &quarter_free[4*c +: 4];
     end
   endgenerate
 
   always @(posedge clk) begin
     if (reset) begin
-      slot_match <= 4'd0;
-      slot_free  <= 4'd0;
+      quarter_match <= 16'd0;
+      quarter_free  <= 16'd0;
     end else if (lookup_valid) begin
-      slot_match <= candidate_match;
-      slot_free  <= candidate_free;
+      quarter_match <= candidate_match;
+      quarter_free  <= candidate_free;
     end
   end
 
   assign read_entry = read_bank ? read_row[read_way][255:128] : read_row[read_way][127:0];
+
+  // Scan pointer copy
+  always @(posedge clk) begin
+    scan_index <= scan_index_next;
+  end
 
   // Stash copy
   msl_engine_stash #(
@@ -162,8 +207,26 @@ module msl_engine_fold #(
   );
 
   // Stash scan, one entry a cycle, first match kept
+  // The entry is compared by quarters and the quarters are joined one cycle
+  // later, so a match lands two cycles after its index.
   assign valid_padded = {{(32 - S){1'b0}}, stash_valid};
-  assign stash_match  = scan_compare & valid_padded[scan_index] & (stash_entry == address);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      scan_valid   <= 1'b0;
+      scan_quarter <= 4'd0;
+      scan_last    <= 5'd0;
+    end else begin
+      scan_valid      <= scan_compare & valid_padded[scan_index];
+      scan_quarter[0] <= (stash_entry[31:0] == address[31:0]);
+      scan_quarter[1] <= (stash_entry[63:32] == address[63:32]);
+      scan_quarter[2] <= (stash_entry[95:64] == address[95:64]);
+      scan_quarter[3] <= (stash_entry[127:96] == address[127:96]);
+      scan_last       <= scan_index;
+    end
+  end
+
+  assign stash_match = scan_valid & (&scan_quarter);
 
   always @(posedge clk) begin
     if (reset | scan_start) begin
@@ -171,17 +234,19 @@ module msl_engine_fold #(
       stash_found_index <= 5'd0;
     end else if (stash_match & ~stash_found) begin
       stash_found       <= 1'b1;
-      stash_found_index <= scan_index;
+      stash_found_index <= scan_last;
     end
   end
 
-  // Lookup and allocation results
+  // Lookup and allocation results, registered a cycle before they are taken
   assign match_slot = slot_match[0] ? 2'd0 : (slot_match[1] ? 2'd1 : (slot_match[2] ? 2'd2 : 2'd3));
   assign free_slot  = slot_free[0] ? 2'd0 : (slot_free[1] ? 2'd1 : (slot_free[2] ? 2'd2 : 2'd3));
 
-  assign found       = (|slot_match) | stash_found;
-  assign found_id    = (|slot_match) ? {1'b0, match_slot, row[match_slot[1]]} : {6'b100000, stash_found_index};
-  assign allocate_ok = (|slot_free) | stash_free_any;
-  assign allocate_id = (|slot_free) ? {1'b0, free_slot, row[free_slot[1]]} : {6'b100000, stash_free_index};
+  always @(posedge clk) begin
+    found       <= (|slot_match) | stash_found;
+    found_id    <= (|slot_match) ? {1'b0, match_slot, row[match_slot[1]]} : {6'b100000, stash_found_index};
+    allocate_ok <= (|slot_free) | stash_free_any;
+    allocate_id <= (|slot_free) ? {1'b0, free_slot, row[free_slot[1]]} : {6'b100000, stash_free_index};
+  end
 
 endmodule

@@ -19,20 +19,24 @@ module msl_engine_search (
   output reg         found,
   output reg  [2:0]  path_length,
   input  wire [2:0]  path_select,
-  output wire [1:0]  path_way,
-  output wire [9:0]  path_index
+  output reg  [1:0]  path_way,
+  output reg  [9:0]  path_index
 );
 
-  localparam [2:0] IDLE       = 3'd0;
-  localparam [2:0] DESCEND    = 3'd1;
-  localparam [2:0] NODE_PROBE = 3'd2;
-  localparam [2:0] NODE_WAIT  = 3'd3;
-  localparam [2:0] NODE_HASH  = 3'd4;
-  localparam [2:0] ALT_PROBE  = 3'd5;
-  localparam [2:0] ALT_WAIT   = 3'd6;
-  localparam [2:0] ALT_CHECK  = 3'd7;
+  localparam [3:0] IDLE          = 4'd0;
+  localparam [3:0] DESCEND       = 4'd1;
+  localparam [3:0] DESCEND_CHECK = 4'd2;
+  localparam [3:0] NODE_PROBE    = 4'd3;
+  localparam [3:0] NODE_WAIT     = 4'd4;
+  localparam [3:0] NODE_LATE     = 4'd5;
+  localparam [3:0] NODE_HASH     = 4'd6;
+  localparam [3:0] ALT_PROBE     = 4'd7;
+  localparam [3:0] ALT_WAIT      = 4'd8;
+  localparam [3:0] ALT_LATE      = 4'd9;
+  localparam [3:0] ALT_CHECK     = 4'd10;
 
-  reg  [2:0]  state;
+  reg  [3:0]  state;
+  reg  [33:0] node_key_q;
   reg  [2:0]  level;
   reg         finished;
   reg  [1:0]  node_way [1:5];
@@ -43,6 +47,8 @@ module msl_engine_search (
   reg  [1:0]  level_way;
   reg  [9:0]  level_index;
   reg  [2:0]  try_way;
+  reg  [1:0]  candidate_way;
+  reg  [9:0]  candidate_index;
   reg         on_path;
   reg         skip;
   reg         free_any;
@@ -52,31 +58,36 @@ module msl_engine_search (
   integer     w;
 
   // Alternatives of the node being hashed
+  // The node's key is registered after the read and hashed in the next cycle.
+  always @(posedge clk) begin
+    node_key_q <= node_key;
+  end
+
   msl_cuckoo_hash #(
     .POLY (10'h233)
   ) u_hash0 (
-    .key   (node_key),
+    .key   (node_key_q),
     .index (hash_index[0])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h3D9)
   ) u_hash1 (
-    .key   (node_key),
+    .key   (node_key_q),
     .index (hash_index[1])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h175)
   ) u_hash2 (
-    .key   (node_key),
+    .key   (node_key_q),
     .index (hash_index[2])
   );
 
   msl_cuckoo_hash #(
     .POLY (10'h2B9)
   ) u_hash3 (
-    .key   (node_key),
+    .key   (node_key_q),
     .index (hash_index[3])
   );
 
@@ -84,10 +95,11 @@ module msl_engine_search (
   // Level 0 is the key itself, whose alternatives are its four candidates.
   always @(*) begin
     for (w = 0; w < 4; w = w + 1) begin
-      if (level == 3'd0) begin
-        alternative[w] = key_index[10*w +: 10];
-      end else begin
-        alternative[w] = alt_index[level][w];
+      alternative[w] = key_index[10*w +: 10];
+      for (k = 1; k <= 4; k = k + 1) begin
+        if (level == k[2:0]) begin
+          alternative[w] = alt_index[k][w];
+        end
       end
     end
   end
@@ -104,8 +116,9 @@ module msl_engine_search (
   end
 
   // Next alternative to descend into
-  // The way the node sits in is not an alternative, and a slot already on the
-  // path is skipped.
+  // It is registered as a candidate, and checked in the next cycle: the way
+  // the node sits in is not an alternative, and a slot already on the path is
+  // skipped.
   always @(*) begin
     try_way = 3'd4;
     for (k = 0; k < 4; k = k + 1) begin
@@ -115,11 +128,11 @@ module msl_engine_search (
     end
     on_path = 1'b0;
     for (k = 1; k <= 4; k = k + 1) begin
-      if ((k[2:0] <= level) & (node_way[k] == try_way[1:0]) & (node_index[k] == alternative[try_way[1:0]])) begin
+      if ((k[2:0] <= level) & (node_way[k] == candidate_way) & (node_index[k] == candidate_index)) begin
         on_path = 1'b1;
       end
     end
-    skip = on_path | ((level != 3'd0) & (try_way[1:0] == level_way));
+    skip = on_path | ((level != 3'd0) & (candidate_way == level_way));
   end
 
   // First free alternative, ascending way order
@@ -184,14 +197,25 @@ module msl_engine_search (
             end
           end else begin
             next_way[level[1:0]] <= try_way + 3'd1;
-            if (~skip) begin
-              node_way[level + 1]   <= try_way[1:0];
-              node_index[level + 1] <= alternative[try_way[1:0]];
-              level                 <= level + 3'd1;
-              state                 <= NODE_PROBE;
-              if (level != 3'd3) begin
-                next_way[level[1:0] + 2'd1] <= 3'd0;
+            candidate_way        <= try_way[1:0];
+            candidate_index      <= alternative[try_way[1:0]];
+            state                <= DESCEND_CHECK;
+          end
+        end
+        DESCEND_CHECK: begin
+          if (skip) begin
+            state <= DESCEND;
+          end else begin
+            for (k = 1; k <= 4; k = k + 1) begin
+              if (level + 3'd1 == k[2:0]) begin
+                node_way[k]   <= candidate_way;
+                node_index[k] <= candidate_index;
               end
+            end
+            level <= level + 3'd1;
+            state <= NODE_PROBE;
+            if (level != 3'd3) begin
+              next_way[level[1:0] + 2'd1] <= 3'd0;
             end
           end
         end
@@ -199,11 +223,18 @@ module msl_engine_search (
           state <= NODE_WAIT;
         end
         NODE_WAIT: begin
+          state <= NODE_LATE;
+        end
+        NODE_LATE: begin
           state <= NODE_HASH;
         end
         NODE_HASH: begin
           for (w = 0; w < 4; w = w + 1) begin
-            alt_index[level][w] <= hash_index[w];
+            for (k = 1; k <= 4; k = k + 1) begin
+              if (level == k[2:0]) begin
+                alt_index[k][w] <= hash_index[w];
+              end
+            end
           end
           state <= ALT_PROBE;
         end
@@ -211,12 +242,19 @@ module msl_engine_search (
           state <= ALT_WAIT;
         end
         ALT_WAIT: begin
+          state <= ALT_LATE;
+        end
+        ALT_LATE: begin
           state <= ALT_CHECK;
         end
         default: begin
           if (free_any) begin
-            node_way[level + 1]   <= free_way;
-            node_index[level + 1] <= alternative[free_way];
+            for (k = 2; k <= 5; k = k + 1) begin
+              if (level + 3'd1 == k[2:0]) begin
+                node_way[k]   <= free_way;
+                node_index[k] <= alternative[free_way];
+              end
+            end
             path_length           <= level;
             found                 <= 1'b1;
             finished              <= 1'b1;
@@ -235,7 +273,15 @@ module msl_engine_search (
   assign done = finished;
 
   // Path slots, 1 is the key's own slot and path_length + 1 the free one
-  assign path_way   = node_way[path_select];
-  assign path_index = node_index[path_select];
+  always @(*) begin
+    path_way   = 2'd0;
+    path_index = 10'd0;
+    for (k = 1; k <= 5; k = k + 1) begin
+      if (path_select == k[2:0]) begin
+        path_way   = node_way[k];
+        path_index = node_index[k];
+      end
+    end
+  end
 
 endmodule

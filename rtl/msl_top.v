@@ -63,6 +63,7 @@ module msl_top #(
 );
 
   wire         core_reset;
+  wire         engine_reset;
   wire         reg_reset;
   wire [3:0]   lane_rst_n;
 
@@ -114,13 +115,14 @@ module msl_top #(
 
   // Resets
   msl_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .reg_clk    (reg_clk),
-    .reg_rst_n  (reg_rst_n),
-    .core_reset (core_reset),
-    .lane_rst_n (lane_rst_n),
-    .reg_reset  (reg_reset)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .core_reset   (core_reset),
+    .engine_reset (engine_reset),
+    .lane_rst_n   (lane_rst_n),
+    .reg_reset    (reg_reset)
   );
 
   // Register port
@@ -203,7 +205,7 @@ module msl_top #(
     .S (S)
   ) u_engine (
     .clk             (clk),
-    .reset           (core_reset),
+    .reset           (engine_reset),
     .scan_en         (scan_en),
     .key_slot        (key_slot),
     .command_start   (command_start),
