@@ -26,27 +26,59 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max
 # SRAM clock pins onto the register tree: each macro gets a buffer of its
 # own beside its clock pin, fed from the input of the nearest leaf buffer
 # that is not behind a clock gate, so that it arrives with the registers.
+# A leaf counts only if buffers alone lead from it up to the clock port,
+# since a macro clock is never gated.
+proc ungated {buffer} {
+  set inst $buffer
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    if {$inst == "" || ![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   set net [[$inst findITerm CLK] getNet]
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict set leaves [[$driver getInst] getName] [$driver getInst]
+      set buffer [$driver getInst]
+      if {![dict exists $leaves [$buffer getName]] && [ungated $buffer]} {
+        dict set leaves [$buffer getName] $buffer
+      }
     }
   }
 }
+if {[dict size $leaves] == 0} {
+  utl::error FLW 300 "No leaf of the register tree is free of clock gates."
+}
 set sram_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Each macro buffer goes on the nearest tree net that carries the fewest of
+# them, so that no buffer above the leaves takes several macros' wire.
 set count 0
+set used {}
 dict for {name net} $sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
   dict for {leaf buffer} $leaves {
+    set feed [[[$buffer findITerm A] getNet] getName]
+    set load [expr {[dict exists $used $feed] ? [dict get $used $feed] : 0}]
     lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best == "" || $distance < $nearest} { set best $buffer; set nearest $distance }
+    set cost [list $load [expr {abs($bx - $x) + abs($by - $y)}]]
+    if {$best == "" || [lindex $cost 0] < [lindex $lowest 0] ||
+        ([lindex $cost 0] == [lindex $lowest 0] && [lindex $cost 1] < [lindex $lowest 1])} {
+      set best $buffer
+      set lowest $cost
+    }
   }
+  dict incr used [[[$best findITerm A] getNet] getName]
   set buffer [odb::dbInst_create $block $sram_clock_master "sram_clock_buffer_$count"]
   set output [odb::dbNet_create $block "sram_clock_$count"]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
@@ -66,7 +98,7 @@ estimate_parasitics -placement
 
 # Timing repair, setup at SS, hold at FF
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 repair_design
 detailed_placement
 check_placement -verbose

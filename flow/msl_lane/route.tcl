@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the changes again
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
