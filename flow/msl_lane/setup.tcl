@@ -11,6 +11,7 @@ source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/taps.tcl
+source $flow_dir/lib/clock.tcl
 
 set_thread_count 8
 
