@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module msl_engine_cuckoo #(
-  parameter S = 16
+  parameter S = 20
 ) (
   input  wire        clk,
   input  wire        reset,

@@ -41,9 +41,10 @@ module msl_engine_search (
   reg         finished;
   reg  [1:0]  node_way [1:5];
   reg  [9:0]  node_index [1:5];
-  reg  [9:0]  alt_index [1:4][0:3];
+  reg  [9:0]  alt_index [1:3][0:3];
   reg  [2:0]  next_way [0:3];
   reg  [9:0]  alternative [0:3];
+  reg  [9:0]  lower_alternative [0:3];
   reg  [1:0]  level_way;
   reg  [9:0]  level_index;
   reg  [2:0]  try_way;
@@ -91,14 +92,15 @@ module msl_engine_search (
     .index (hash_index[3])
   );
 
-  // Alternatives of the current level
+  // Alternatives of the level below, taken back when the search backtracks
   // Level 0 is the key itself, whose alternatives are its four candidates.
+  // The current level's alternatives are held in their own register.
   always @(*) begin
     for (w = 0; w < 4; w = w + 1) begin
-      alternative[w] = key_index[10*w +: 10];
-      for (k = 1; k <= 4; k = k + 1) begin
-        if (level == k[2:0]) begin
-          alternative[w] = alt_index[k][w];
+      lower_alternative[w] = key_index[10*w +: 10];
+      for (k = 1; k <= 3; k = k + 1) begin
+        if (level == k[2:0] + 3'd1) begin
+          lower_alternative[w] = alt_index[k][w];
         end
       end
     end
@@ -180,6 +182,9 @@ module msl_engine_search (
             next_way[0] <= 3'd0;
             found       <= 1'b0;
             state       <= DESCEND;
+            for (w = 0; w < 4; w = w + 1) begin
+              alternative[w] <= key_index[10*w +: 10];
+            end
           end
           if (set_first) begin
             node_way[1]   <= first_way;
@@ -194,6 +199,9 @@ module msl_engine_search (
               state    <= IDLE;
             end else begin
               level <= level - 3'd1;
+              for (w = 0; w < 4; w = w + 1) begin
+                alternative[w] <= lower_alternative[w];
+              end
             end
           end else begin
             next_way[level[1:0]] <= try_way + 3'd1;
@@ -230,11 +238,12 @@ module msl_engine_search (
         end
         NODE_HASH: begin
           for (w = 0; w < 4; w = w + 1) begin
-            for (k = 1; k <= 4; k = k + 1) begin
+            for (k = 1; k <= 3; k = k + 1) begin
               if (level == k[2:0]) begin
                 alt_index[k][w] <= hash_index[w];
               end
             end
+            alternative[w] <= hash_index[w];
           end
           state <= ALT_PROBE;
         end
@@ -255,13 +264,16 @@ module msl_engine_search (
                 node_index[k] <= alternative[free_way];
               end
             end
-            path_length           <= level;
-            found                 <= 1'b1;
-            finished              <= 1'b1;
-            state                 <= IDLE;
+            path_length <= level;
+            found       <= 1'b1;
+            finished    <= 1'b1;
+            state       <= IDLE;
           end else if (level == 3'd4) begin
             level <= 3'd3;
             state <= DESCEND;
+            for (w = 0; w < 4; w = w + 1) begin
+              alternative[w] <= lower_alternative[w];
+            end
           end else begin
             state <= DESCEND;
           end
