@@ -1,0 +1,41 @@
+# -----------------------------------------------------------------------------
+# clock.tcl
+# Top clock trees and timing repair at both corners
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage $build_dir/3_place.odb {SS FF}
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+set sram_clocks [detach_sram_clocks [list $shadow_master $count_master]]
+
+# Trees of clk and reg_clk. The lanes' clock pins are sinks whose insertion
+# delay comes from their timing model, so the top's registers are balanced
+# against the lanes' own registers.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
+
+# SRAM clock pins onto the register tree
+attach_sram_clocks $sram_clocks BUFx12f_ASAP7_75t_L
+detailed_placement
+
+# Constraints again, now with the tree's latency
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing repair, setup at SS, hold at FF
+repair_timing -setup
+repair_timing -hold -hold_margin 20
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Results
+save_stage 4_cts
+estimate_parasitics -placement
+report_clock_skew
+report_stage_timing 4_cts
+report_design_area

@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Top global and detailed route, timing repair on routes
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage $build_dir/4_cts.odb {SS FF}
+set_propagated_clock [all_clocks]
+
+# Global route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair on routed estimates, then route the changes again
+repair_timing -setup
+repair_timing -hold -hold_margin 20
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+save_stage 5_1_grt
+
+# Detailed route
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+save_stage 5_route
+
+# Timing on extracted wires; the database is saved first, since extraction
+# drops the router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_stage_timing 5_route
