@@ -73,6 +73,39 @@ endef
 $(foreach block,$(BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+
+msl_lane_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram_256x64.lef)
+msl_top_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x256.lef fakeram7_2048x39.lef) \
+                 $(abspath $(BUILD)/msl_lane/views/msl_lane.lef)
+msl_lane_GDS  :=
+msl_top_GDS   := $(abspath $(BUILD)/msl_lane/6_final.gds)
+
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+FLOW_GDS  := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+.PHONY: $(addprefix gds-,$(BLOCKS))
+$(addprefix gds-,$(BLOCKS)): gds-%: $(BUILD)/%/6_final.gds
+
+# The DEF is merged with the cells' GDS by KLayout. Its technology file names
+# the LEFs relative to the DEF's folder, so a run-time copy names them in full.
+# The platform's SRAMs have no GDS and stay empty.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	@echo "GDS of $*"
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_LEFS) $($*_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/$*/6_final.lyt
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/6_final.def \
+	  -rd in_files='$(FLOW_GDS) $($*_GDS)' -rd seal_file='' -rd layer_map='' \
+	  -rd tech_file=$(BUILD)/$*/6_final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log; exit 1; }
+
+$(BUILD)/msl_top/6_final.gds: $(BUILD)/msl_lane/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Lane views for the top
 # ----------------------------------------------------------------------------
 
