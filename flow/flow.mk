@@ -34,13 +34,13 @@ msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/ms
 # $(call run_stage,block,script,log,settings): one session of the layout tool
 run_stage = \
   mkdir -p $(BUILD)/$(1)/logs && \
-  $(4) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
+  $(4) FLOW_HOME=$(FLOW_HOME) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
   $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
 # $(call picture,block,stage,macro masters)
 picture = \
-  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
+  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
   PICTURE_PNG=$(abspath $(BUILD)/$(1)/reports/$(2).png) PICTURE_LEFS='$(3)' \
   $(OPENROAD) -no_splash -gui -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/$(2)_picture.log 2>&1
 
@@ -140,7 +140,7 @@ $(BUILD)/msl_lane/views/msl_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(BUI
 check-floorplan: $(addprefix check-floorplan-,$(BLOCKS))
 
 $(addprefix check-floorplan-,$(BLOCKS)): check-floorplan-%: $(BUILD)/%/3_place.def
-	@CHECK_BLOCK=$* CHECK_DEF=$< CHECK_SETUP=flow/$*/setup.tcl CHECK_VIEWS='$($*_PICTURE_LEFS)' \
+	@FLOW_HOME=$(FLOW_HOME) CHECK_BLOCK=$* CHECK_DEF=$< CHECK_SETUP=flow/$*/setup.tcl CHECK_VIEWS='$($*_PICTURE_LEFS)' \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
@@ -148,6 +148,6 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
 # The check must refuse lane settings that route above M6.
 .PHONY: check-floorplan-refuses
 check-floorplan-refuses: $(BUILD)/msl_lane/3_place.def
-	@if CHECK_BLOCK=msl_lane CHECK_DEF=$< CHECK_SETUP=flow/msl_lane/setup.tcl CHECK_VIEWS='$(msl_lane_PICTURE_LEFS)' \
+	@if FLOW_HOME=$(FLOW_HOME) CHECK_BLOCK=msl_lane CHECK_DEF=$< CHECK_SETUP=flow/msl_lane/setup.tcl CHECK_VIEWS='$(msl_lane_PICTURE_LEFS)' \
 	  CHECK_OVERRIDE=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) -exit scripts/check_floorplan.tcl; \
 	  then echo "floorplan check passed a bad input"; exit 1; else echo "floorplan check refused the bad input"; fi
