@@ -73,3 +73,59 @@ flat-timing: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.tx
 	done; done; \
 	if [ $$status != 0 ]; then echo "FAIL flat timing (reports in $(MEASURE_DIR)/flat)"; exit 1; fi; \
 	echo "PASS flat timing"
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off leaves out
+# ----------------------------------------------------------------------------
+
+TARGETS_DIR := $(MEASURE_DIR)/targets
+TIMING_SCOPES := lane top flat
+
+lane_spef = $$(awk '{print $$3}' $(MEASURE_DIR)/msl_lane/inputs.txt)
+top_spef  = $$(awk '{print $$3}' $(MEASURE_DIR)/msl_top/inputs.txt)
+
+target_settings_lane = TARGET_MACROS='$(msl_lane_TIMING_MACROS)' TARGET_SDC=constraints/msl_lane.$(1).sdc \
+  TARGET_STAGES=flow/msl_lane/setup.tcl
+target_settings_top  = TARGET_MACROS='$(msl_top_TIMING_MACROS)' TARGET_SDC=constraints/msl_top.$(1).sdc \
+  TARGET_VIEWS=$(BUILD)/msl_lane/views/msl_lane_SS.lib
+target_settings_flat = TARGET_MACROS='$(msl_lane_TIMING_MACROS) $(msl_top_TIMING_MACROS)' \
+  TARGET_SDC=constraints/msl_top.$(1).sdc
+
+# $(call target_run,log,settings): one session; a crash without a verdict fails too
+target_run = \
+  { env $(2) TARGET_THREADS=$(THREADS) $(call pnr_command,scripts/measure_targets.tcl) > $(1) 2>&1; \
+    result=$$?; grep -E '^(NOTE|FIGURE|PASS|FAIL|SKIP)' $(1); \
+    if [ $$result != 0 ] && ! grep -q '^FAIL' $(1); then tail -5 $(1); echo "FAIL $(notdir $(1)): the session ended without a verdict"; fi; \
+    [ $$result = 0 ]; }
+
+LEVEL_LEFS_msl_lane := fakeram_256x128 fakeram_256x64
+LEVEL_LEFS_msl_top  := fakeram7_256x256 fakeram7_2048x39 $(BUILD)/msl_lane/views/msl_lane.lef
+
+# Every session runs before the verdict. The lane partition carries the
+# starting utilization target; the top's figure is reported.
+.PHONY: measure
+measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
+	@mkdir -p $(TARGETS_DIR)
+	@echo "Lane from $$(cut -d' ' -f2- $(MEASURE_DIR)/msl_lane/inputs.txt)"
+	@echo "Top  from $$(cut -d' ' -f2- $(MEASURE_DIR)/msl_top/inputs.txt)"
+	@status=0; \
+	$(call target_run,$(TARGETS_DIR)/cells.log,TARGET_SCOPE=cells \
+	  TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v) || status=1; \
+	for level in $(BLOCKS); do \
+	  $(call target_run,$(TARGETS_DIR)/utilization_$$level.log,TARGET_SCOPE=utilization TARGET_LEVEL=$$level \
+	    TARGET_DEF=$(BUILD)/$$level/2_floorplan.def TARGET_SYNTH=$(SYNTH_DIR)/$$level/1_synth.v \
+	    TARGET_LEFS="$$( [ $$level = msl_lane ] && echo '$(LEVEL_LEFS_msl_lane)' || echo '$(LEVEL_LEFS_msl_top)')" \
+	    TARGET_EXCLUDE=$$( [ $$level = msl_top ] && echo msl_lane) \
+	    TARGET_UTILIZATION_PCT=$$( [ $$level = msl_lane ] && echo 63)) || status=1; \
+	done; \
+	$(call target_run,$(TARGETS_DIR)/channels.log,TARGET_SCOPE=channels \
+	  TARGET_DEF=$(BUILD)/msl_top/$(TOP_STAGE).def TARGET_LEFS='$(LEVEL_LEFS_msl_top)') || status=1; \
+	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
+	  common="TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
+	    TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
+	  $(call target_run,$(TARGETS_DIR)/lane_$${mode}_$$corner.log,TARGET_SCOPE=lane $$common $(call target_settings_lane,$$mode)) || status=1; \
+	  $(call target_run,$(TARGETS_DIR)/top_$${mode}_$$corner.log,TARGET_SCOPE=top $$common $(call target_settings_top,$$mode)) || status=1; \
+	  $(call target_run,$(TARGETS_DIR)/flat_$${mode}_$$corner.log,TARGET_SCOPE=flat $$common $(call target_settings_flat,$$mode)) || status=1; \
+	done; done; \
+	if [ $$status != 0 ]; then echo "FAIL measure (logs in $(TARGETS_DIR))"; exit 1; fi; \
+	echo "PASS measure"
