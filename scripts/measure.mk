@@ -129,3 +129,54 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	done; done; \
 	if [ $$status != 0 ]; then echo "FAIL measure (logs in $(TARGETS_DIR))"; exit 1; fi; \
 	echo "PASS measure"
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+REFUSES_DIR := $(MEASURE_DIR)/refuses
+CASES       := tests/cases
+
+case_lane = TARGET_LANE_NETLIST=$(CASES)/measure_lane.v TARGET_LANE_SPEF=$(CASES)/measure_clock.spef \
+  TARGET_MODE=func TARGET_CORNER=SS TARGET_MACROS=
+case_flat = $(case_lane) TARGET_SCOPE=flat TARGET_TOP_NETLIST=$(CASES)/measure_top.v \
+  TARGET_TOP_SPEF=$(CASES)/measure_clock.spef TARGET_SDC=$(CASES)/measure_budget.sdc
+
+# $(call refuses,case,expected line,settings): the session must fail, and
+# for the reason that the case was made for
+refuses = \
+  log=$(REFUSES_DIR)/$(1).log; \
+  if env $(3) TARGET_THREADS=$(THREADS) $(call pnr_command,scripts/measure_targets.tcl) > $$log 2>&1; then \
+    echo "measure passed the bad input $(1)"; exit 1; fi; \
+  if ! grep -q -E '$(2)' $$log; then \
+    tail -20 $$log; echo "measure failed the bad input $(1) for another reason"; exit 1; fi; \
+  echo "measure refused the bad input $(1):"; grep -E '$(2)' $$log
+
+.PHONY: measure-refuses
+measure-refuses:
+	@mkdir -p $(REFUSES_DIR)
+	@$(call refuses,slvt,^FAIL slvt_share_lane:,TARGET_SCOPE=cells \
+	  TARGET_LANE_NETLIST=$(CASES)/measure_lane.v TARGET_TOP_NETLIST=$(CASES)/measure_top.v)
+	@$(call refuses,utilization,^FAIL utilization_msl_lane:,TARGET_SCOPE=utilization TARGET_LEVEL=msl_lane \
+	  TARGET_DEF=$(CASES)/measure_floorplan.def TARGET_SYNTH=$(CASES)/measure_lane.v TARGET_UTILIZATION_PCT=63)
+	@$(call refuses,channels,^FAIL channel_u_lane1_u_lane2:,TARGET_SCOPE=channels \
+	  TARGET_DEF=$(CASES)/measure_channels.def TARGET_LEFS=$(CASES)/measure_lane.lef)
+	@$(call refuses,clocks,^FAIL clock_clk_lane_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \
+	  TARGET_SDC=$(CASES)/measure_clocks.sdc)
+	@$(call refuses,clock_slew,^FAIL clock_slew_lane_func_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clock_slew $(case_lane) \
+	  TARGET_SDC=$(CASES)/measure_clock_slew.sdc)
+	@$(call refuses,r6,^FAIL r6_setup_slack:,TARGET_SCOPE=lane TARGET_CHECKS=r6 $(case_lane) \
+	  TARGET_SDC=$(CASES)/measure_r6.sdc TARGET_STAGES=flow/msl_lane/setup.tcl)
+	@$(call refuses,budgets,^FAIL budget_u_lane[0-3]_func_SS: input -,TARGET_CHECKS=budgets $(case_flat))
+	@$(call refuses,missing,^FAIL flat: input TARGET_TOP_SPEF,TARGET_CHECKS=budgets $(case_flat) \
+	  TARGET_TOP_SPEF=$(CASES)/measure_missing.spef)
+	@printf '%s\n' 'msl_lane case $(CASES)/measure_clock.spef {empty file of the case}' > $(REFUSES_DIR)/lane_inputs.txt
+	@printf '%s\n' 'msl_top case $(CASES)/measure_clock.spef {empty file of the case}' > $(REFUSES_DIR)/top_inputs.txt
+	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_THREADS=$(THREADS) \
+	    FLAT_LANE_INPUTS=$(REFUSES_DIR)/lane_inputs.txt FLAT_LANE_NETLIST=$(CASES)/measure_lane.v \
+	    FLAT_TOP_INPUTS=$(REFUSES_DIR)/top_inputs.txt FLAT_TOP_NETLIST=$(CASES)/measure_top.v \
+	    FLAT_SDC=$(CASES)/measure_clocks.sdc $(call flat_session,scripts/flat_timing.tcl) > $(REFUSES_DIR)/flat.log 2>&1; then \
+	  echo "flat timing passed the bad input"; exit 1; fi
+	@grep -q '^FAIL flat hold' $(REFUSES_DIR)/flat.log \
+	  || { tail -20 $(REFUSES_DIR)/flat.log; echo "flat timing failed the bad input for another reason"; exit 1; }
+	@echo "flat timing refused the bad input:"; grep '^FAIL flat hold' $(REFUSES_DIR)/flat.log

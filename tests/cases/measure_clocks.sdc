@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# measure_clocks.sdc
+# Clock of the small lane
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 678 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]

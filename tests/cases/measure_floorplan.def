@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# measure_floorplan.def
+# Small lane floorplan far from the starting utilization
+# ----------------------------------------------------------------------------
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN msl_lane ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 3888 3780 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 52 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 810 FS DO 52 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 540 1080 N DO 52 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 540 1350 FS DO 52 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 540 1620 N DO 52 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 540 1890 FS DO 52 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 540 2160 N DO 52 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 540 2430 FS DO 52 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 540 2700 N DO 52 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 540 2970 FS DO 52 BY 1 STEP 54 0 ;
+END DESIGN
