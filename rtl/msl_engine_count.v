@@ -24,6 +24,8 @@ module msl_engine_count (
 
   reg          read_valid;
   reg  [25:0]  next_word;
+  reg          field_group;
+  reg          field_down;
   wire         macro_enable;
   wire         macro_write;
   wire [10:0]  macro_address;
@@ -52,11 +54,19 @@ module msl_engine_count (
   );
 
   // Read register
+  // The field and direction of an update are copied at the read, away from
+  // the sequencer's fan-out.
   always @(posedge clk) begin
     if (reset) begin
-      read_valid <= 1'b0;
+      read_valid  <= 1'b0;
+      field_group <= 1'b0;
+      field_down  <= 1'b0;
     end else begin
       read_valid <= read & ~clear;
+      if (read) begin
+        field_group <= update_group;
+        field_down  <= update_down;
+      end
     end
   end
 
@@ -82,9 +92,9 @@ module msl_engine_count (
 
   // Update of one field of the word read before
   // The new word is registered one cycle ahead of its write.
-  assign source_next = update_down ? (source_count - 13'd1) : (source_count + 13'd1);
-  assign group_next  = update_down ? (group_count - 13'd1) : (group_count + 13'd1);
-  assign word_next   = update_group ? {group_next, source_count} : {group_count, source_next};
+  assign source_next = field_down ? (source_count - 13'd1) : (source_count + 13'd1);
+  assign group_next  = field_down ? (group_count - 13'd1) : (group_count + 13'd1);
+  assign word_next   = field_group ? {group_next, source_count} : {group_count, source_next};
 
   always @(posedge clk) begin
     next_word <= word_next;

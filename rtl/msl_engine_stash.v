@@ -23,11 +23,28 @@ module msl_engine_stash #(
   output reg  [INDEX_WIDTH-1:0] free_index
 );
 
+  reg  [ENTRIES-1:0]       entry_write;
+  reg                      valid_written;
   wire [WIDTH*ENTRIES-1:0] entries;
   wire [WIDTH-1:0]         entry_data;
   wire [ENTRIES-1:0]       entry_clk;
   wire                     sweep;
   integer                  i;
+
+  // Write decode, registered ahead of the entry clock gates
+  // A write lands one cycle after it is asked for. Its data and index come
+  // from the write bus registers, which hold them for longer than that.
+  always @(posedge clk) begin
+    if (reset) begin
+      entry_write   <= {ENTRIES{1'b0}};
+      valid_written <= 1'b0;
+    end else begin
+      for (i = 0; i < ENTRIES; i = i + 1) begin
+        entry_write[i] <= write & (write_index == i[INDEX_WIDTH-1:0]);
+      end
+      valid_written <= write_valid;
+    end
+  end
 
   // Entries
   // Reset and clear write zeros through the shared data input, so no entry
@@ -38,11 +55,9 @@ module msl_engine_stash #(
   genvar e;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
-      localparam [INDEX_WIDTH-1:0] NUMBER = e;
-
       msl_clock_gate u_gate (
         .clk         (clk),
-        .enable      (sweep | (write & (write_index == NUMBER))),
+        .enable      (sweep | entry_write[e]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk[e])
       );
@@ -61,10 +76,10 @@ module msl_engine_stash #(
   always @(posedge clk) begin
     if (sweep) begin
       valid <= {ENTRIES{1'b0}};
-    end else if (write) begin
+    end else begin
       for (i = 0; i < ENTRIES; i = i + 1) begin
-        if (write_index == i[INDEX_WIDTH-1:0]) begin
-          valid[i] <= write_valid;
+        if (entry_write[i]) begin
+          valid[i] <= valid_written;
         end
       end
     end
