@@ -39,6 +39,9 @@ set final [expr {$lane_source eq "extracted" && $top_source eq "extracted"}]
 if {!$final} {
   puts "NOTE: the top is not routed yet. Its wires are estimated, so these figures are not the final ones."
 }
+if {[string index $top_stage 0] < 4} {
+  puts "NOTE: the top has no clock tree yet, so its clock reaches every sink through one unbuffered net."
+}
 
 # -----------------------------------------------------------------------------
 # Design
