@@ -7,8 +7,6 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set site_width 0.054
 
 # -----------------------------------------------------------------------------
 # Write bus repeaters
@@ -22,7 +20,7 @@ set site_width 0.054
 # placer and its repairs build around them.
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set repeater_width  [$repeater_master getWidth]
-set site_step       [expr {round($site_width * $dbu)}]
+set site_step       [[[lindex [$block getRows] 0] getSite] getWidth]
 set lanes [lmap name $lane_names {$block findInst $name}]
 
 # Taken stretches of each row, from taps and endcaps
