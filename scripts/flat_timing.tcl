@@ -9,7 +9,8 @@ source $flow_dir/lib/platform.tcl
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set lanes  {u_lane0 u_lane1 u_lane2 u_lane3}
-set_thread_count $::env(FLAT_THREADS)
+# The open timer takes its thread count on the command line.
+if {[info commands set_thread_count] ne ""} { set_thread_count $::env(FLAT_THREADS) }
 
 proc fail {message} {
   puts "FAIL flat timing $::mode $::corner: $message"
@@ -27,8 +28,8 @@ proc level_inputs {summary} {
 }
 lassign [level_inputs $::env(FLAT_LANE_INPUTS)] lane_stage lane_spef lane_source
 lassign [level_inputs $::env(FLAT_TOP_INPUTS)]  top_stage  top_spef  top_source
-foreach netlist [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)] {
-  if {![file exists $netlist]} { fail "$netlist is missing" }
+foreach path [list $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_SDC)] {
+  if {![file exists $path]} { fail "$path is missing" }
 }
 
 puts "Flat timing of msl_top, mode $mode, corner $corner"
@@ -36,8 +37,10 @@ puts "  lane  $lane_stage, parasitics $lane_source ($lane_spef), read once for e
 puts "  top   $top_stage, parasitics $top_source ($top_spef)"
 puts "  ASAP7 has one set of extraction rules, so the slow (max RC) and fast (min RC) corners read the same files."
 set final [expr {$lane_source eq "extracted" && $top_source eq "extracted"}]
-if {!$final} {
-  puts "NOTE: the top is not routed yet. Its wires are estimated, so these figures are not the final ones."
+foreach {level source} [list lane $lane_source top $top_source] {
+  if {$source ne "extracted"} {
+    puts "NOTE: the $level is not routed yet. Its wires are estimated, so these figures are not the final ones."
+  }
 }
 if {[string index $top_stage 0] < 4} {
   puts "NOTE: the top has no clock tree yet, so its clock reaches every sink through one unbuffered net."
@@ -85,12 +88,18 @@ read_spef $top_spef
 # -----------------------------------------------------------------------------
 
 # A driver without parasitics is counted unless it drives nothing (unused
-# SRAM read bits, tie cells of unused inputs).
+# SRAM read bits, tie cells of unused inputs). In routed files every other
+# net must be annotated, or the timing below is not the layout's; it is still
+# reported, and the run fails at the end.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+  if {$name eq ""} continue
+  if {[string match Found* $name]} {
+    puts $name
+    continue
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { set pin [get_ports -quiet $name] }
   if {$pin eq ""} { fail "unparsed annotation line: $line" }
@@ -100,10 +109,12 @@ foreach line [split $annotation \n] {
   set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] + [llength $outputs] > 0} { lappend missing $name }
 }
-puts "Drivers with loads and no parasitics: [llength $missing]"
+puts "Pins of loaded nets without full parasitics: [llength $missing]"
 foreach name [lrange $missing 0 19] { puts "  $name" }
+set failures 0
 if {$final && [llength $missing] > 0} {
-  fail "[llength $missing] driven nets lack parasitics in routed files"
+  puts "FAIL flat annotation $mode $corner: [llength $missing] pins of loaded nets lack parasitics in routed files"
+  incr failures
 }
 
 # -----------------------------------------------------------------------------
@@ -131,7 +142,6 @@ set groups [list \
   lane_to_top  $lane_points $top_ends \
   inside_lanes $lane_points $lane_points]
 
-set failures 0
 foreach {check delay} {setup max hold min} {
   puts ""
   puts "================================================================"
@@ -140,9 +150,12 @@ foreach {check delay} {setup max hold min} {
   foreach {group starts ends} $groups {
     set paths [find_timing_paths -path_delay $delay -from $starts -to $ends \
                  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    # Every group holds paths in this design, so an empty one means that
+    # the netlists or the constraints lost them.
     if {[llength $paths] == 0} {
       puts "FIGURE flat_${check}_${group}_${mode}_${corner}_ps none"
-      puts "  $group: no constrained path"
+      puts "FAIL flat $check $group $mode $corner: no constrained path"
+      incr failures
       continue
     }
     set worst [get_property [lindex $paths 0] slack]
@@ -166,7 +179,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 if {$failures > 0} {
-  puts "FAIL flat timing $mode $corner: $failures groups with negative slack"
+  puts "FAIL flat timing $mode $corner: $failures failures (annotation, negative slack or no path)"
   exit 1
 }
 puts "PASS flat timing $mode $corner"

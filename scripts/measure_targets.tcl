@@ -274,7 +274,9 @@ proc measure_channels {} {
 # -----------------------------------------------------------------------------
 
 # Registers and SRAM clock pins of each clock; the lanes' timing views are no
-# sinks at the top, which counts only its own.
+# sinks at the top, which counts only its own. The plan has macros and flops
+# arrive together but sets no skew of its own, so every sink is held to the
+# bound that sign-off sets for port registers: 5% of the period from the mean.
 proc measure_clocks {corner} {
   global scope
   set share [setting TARGET_SKEW_LIMIT_PCT 5]
