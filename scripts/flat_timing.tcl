@@ -124,8 +124,8 @@ if {$final && [llength $missing] > 0} {
 # Start and end points by level: registers, latches and SRAMs, and the top's ports
 set lane_points {}
 set top_points  {}
-foreach cell [concat [all_registers -cells] \
-                [get_cells -hierarchical -filter "ref_name =~ fakeram*"]] {
+foreach cell [lsort -unique [concat [all_registers -cells] \
+                [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]] {
   if {[string match u_lane* [get_full_name $cell]]} {
     lappend lane_points $cell
   } else {

@@ -141,6 +141,18 @@ proc extreme {pin properties function} {
   return [tcl::mathfunc::$function {*}$times]
 }
 
+# Clock pins of the flip-flops on a rising clock edge; the timer counts SRAMs
+# and the lanes' timing views as registers too.
+proc flip_flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master] || $master eq "msl_lane"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
 # Mean of early and late arrival of the rising clock edge at each sink
 proc clock_arrivals {pins} {
   set found {}
@@ -285,11 +297,7 @@ proc measure_clocks {corner} {
     set period [get_property $clock period]
     set limit [expr {$share * $period / 100.0}]
 
-    set registers {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] eq "msl_lane"} continue
-      lappend registers $pin
-    }
+    set registers [flip_flop_clock_pins $clock]
     set srams {}
     foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
       foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
@@ -446,7 +454,7 @@ proc measure_budgets {mode corner} {
   set hold_uncertainty  [setting TARGET_HOLD_UNCERTAINTY_PS 8]
   set clock [get_clocks clk]
   set period [get_property $clock period]
-  set registers [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set registers [flip_flop_clock_pins $clock]
 
   foreach lane $::lanes {
     set late {}
