@@ -3,8 +3,8 @@
 # Flat timing and the targets that sign-off leaves out
 # ----------------------------------------------------------------------------
 
-MEASURE_DIR   := $(BUILD)/measure
-MEASURE_MODES := func shift
+MEASURE_DIR     := $(BUILD)/measure
+MEASURE_MODES   := func shift
 MEASURE_CORNERS := SS FF
 
 # Latest saved stage of each level; the final figures need routed ones.
@@ -52,13 +52,13 @@ $(foreach block,$(BLOCKS),$(eval $(call timing_input_rules,$(block))))
 # Flat timing
 # ----------------------------------------------------------------------------
 
-# $(call flat_run,mode,corner,top inputs folder,report)
+# $(call flat_run,mode,corner,report)
 flat_run = \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(THREADS) \
   FLAT_LANE_INPUTS=$(MEASURE_DIR)/msl_lane/inputs.txt FLAT_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
-  FLAT_TOP_INPUTS=$(3)/inputs.txt FLAT_TOP_NETLIST=$(3)/netlist.v \
+  FLAT_TOP_INPUTS=$(MEASURE_DIR)/msl_top/inputs.txt FLAT_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v \
   FLAT_SDC=constraints/msl_top.$(1).sdc \
-  $(call flat_session,scripts/flat_timing.tcl) > $(4) 2>&1
+  $(call flat_session,scripts/flat_timing.tcl) > $(3) 2>&1
 
 # One session for each mode and corner. Every session runs before the
 # verdict, so that one failure does not hide the others.
@@ -68,7 +68,7 @@ flat-timing: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.tx
 	@status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 	  report=$(MEASURE_DIR)/flat/$${mode}_$${corner}.rpt; \
-	  $(call flat_run,$$mode,$$corner,$(MEASURE_DIR)/msl_top,$$report) || status=1; \
+	  $(call flat_run,$$mode,$$corner,$$report) || status=1; \
 	  grep -E '^(NOTE|FIGURE|PASS|FAIL)' $$report || { tail -5 $$report; status=1; }; \
 	done; done; \
 	if [ $$status != 0 ]; then echo "FAIL flat timing (reports in $(MEASURE_DIR)/flat)"; exit 1; fi; \
@@ -79,10 +79,16 @@ flat-timing: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.tx
 # ----------------------------------------------------------------------------
 
 TARGETS_DIR := $(MEASURE_DIR)/targets
-TIMING_SCOPES := lane top flat
 
 lane_spef = $$(awk '{print $$3}' $(MEASURE_DIR)/msl_lane/inputs.txt)
 top_spef  = $$(awk '{print $$3}' $(MEASURE_DIR)/msl_top/inputs.txt)
+
+# Layout views of each level; the lane partition alone carries the starting
+# utilization target, and the top's figure leaves the lanes out.
+msl_lane_LEFS        := fakeram_256x128 fakeram_256x64
+msl_top_LEFS         := fakeram7_256x256 fakeram7_2048x39 $(BUILD)/msl_lane/views/msl_lane.lef
+msl_lane_UTILIZATION := TARGET_UTILIZATION_PCT=63
+msl_top_UTILIZATION  := TARGET_EXCLUDE=msl_lane
 
 target_settings_lane = TARGET_MACROS='$(msl_lane_TIMING_MACROS)' TARGET_SDC=constraints/msl_lane.$(1).sdc \
   TARGET_STAGES=flow/msl_lane/setup.tcl
@@ -95,14 +101,11 @@ target_settings_flat = TARGET_MACROS='$(msl_lane_TIMING_MACROS) $(msl_top_TIMING
 target_run = \
   { env $(2) TARGET_THREADS=$(THREADS) $(call pnr_command,scripts/measure_targets.tcl) > $(1) 2>&1; \
     result=$$?; grep -E '^(NOTE|FIGURE|PASS|FAIL|SKIP)' $(1); \
-    if [ $$result != 0 ] && ! grep -q '^FAIL' $(1); then tail -5 $(1); echo "FAIL $(notdir $(1)): the session ended without a verdict"; fi; \
+    if [ $$result != 0 ] && ! grep -q '^FAIL' $(1); then \
+      tail -5 $(1); echo "FAIL $(notdir $(1)): the session ended without a verdict"; fi; \
     [ $$result = 0 ]; }
 
-LEVEL_LEFS_msl_lane := fakeram_256x128 fakeram_256x64
-LEVEL_LEFS_msl_top  := fakeram7_256x256 fakeram7_2048x39 $(BUILD)/msl_lane/views/msl_lane.lef
-
-# Every session runs before the verdict. The lane partition carries the
-# starting utilization target; the top's figure is reported.
+# Every session runs before the verdict.
 .PHONY: measure
 measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	@mkdir -p $(TARGETS_DIR)
@@ -111,21 +114,16 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	@status=0; \
 	$(call target_run,$(TARGETS_DIR)/cells.log,TARGET_SCOPE=cells \
 	  TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v) || status=1; \
-	for level in $(BLOCKS); do \
-	  $(call target_run,$(TARGETS_DIR)/utilization_$$level.log,TARGET_SCOPE=utilization TARGET_LEVEL=$$level \
-	    TARGET_DEF=$(BUILD)/$$level/2_floorplan.def TARGET_SYNTH=$(SYNTH_DIR)/$$level/1_synth.v \
-	    TARGET_LEFS="$$( [ $$level = msl_lane ] && echo '$(LEVEL_LEFS_msl_lane)' || echo '$(LEVEL_LEFS_msl_top)')" \
-	    TARGET_EXCLUDE=$$( [ $$level = msl_top ] && echo msl_lane) \
-	    TARGET_UTILIZATION_PCT=$$( [ $$level = msl_lane ] && echo 63)) || status=1; \
-	done; \
+	$(foreach level,$(BLOCKS),$(call target_run,$(TARGETS_DIR)/utilization_$(level).log,TARGET_SCOPE=utilization \
+	  TARGET_LEVEL=$(level) TARGET_DEF=$(BUILD)/$(level)/2_floorplan.def TARGET_SYNTH=$(SYNTH_DIR)/$(level)/1_synth.v \
+	  TARGET_LEFS='$($(level)_LEFS)' $($(level)_UTILIZATION)) || status=1; ) \
 	$(call target_run,$(TARGETS_DIR)/channels.log,TARGET_SCOPE=channels \
-	  TARGET_DEF=$(BUILD)/msl_top/$(TOP_STAGE).def TARGET_LEFS='$(LEVEL_LEFS_msl_top)') || status=1; \
+	  TARGET_DEF=$(BUILD)/msl_top/$(TOP_STAGE).def TARGET_LEFS='$(msl_top_LEFS)') || status=1; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 	  common="TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
 	    TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
-	  $(call target_run,$(TARGETS_DIR)/lane_$${mode}_$$corner.log,TARGET_SCOPE=lane $$common $(call target_settings_lane,$$mode)) || status=1; \
-	  $(call target_run,$(TARGETS_DIR)/top_$${mode}_$$corner.log,TARGET_SCOPE=top $$common $(call target_settings_top,$$mode)) || status=1; \
-	  $(call target_run,$(TARGETS_DIR)/flat_$${mode}_$$corner.log,TARGET_SCOPE=flat $$common $(call target_settings_flat,$$mode)) || status=1; \
+	  $(foreach scope,lane top flat,$(call target_run,$(TARGETS_DIR)/$(scope)_$${mode}_$$corner.log, \
+	    TARGET_SCOPE=$(scope) $$common $(call target_settings_$(scope),$$mode)) || status=1; ) \
 	done; done; \
 	if [ $$status != 0 ]; then echo "FAIL measure (logs in $(TARGETS_DIR))"; exit 1; fi; \
 	echo "PASS measure"
@@ -170,8 +168,8 @@ measure-refuses:
 	@$(call refuses,budgets,^FAIL budget_u_lane[0-3]_func_SS: input -,TARGET_CHECKS=budgets $(case_flat))
 	@$(call refuses,missing,^FAIL flat: input TARGET_TOP_SPEF,TARGET_CHECKS=budgets $(case_flat) \
 	  TARGET_TOP_SPEF=$(CASES)/measure_missing.spef)
-	@printf '%s\n' 'msl_lane case $(CASES)/measure_clock.spef {empty file of the case}' > $(REFUSES_DIR)/lane_inputs.txt
-	@printf '%s\n' 'msl_top case $(CASES)/measure_clock.spef {empty file of the case}' > $(REFUSES_DIR)/top_inputs.txt
+	@printf '%s\n' 'msl_lane case $(CASES)/measure_clock.spef {clock net of the case}' > $(REFUSES_DIR)/lane_inputs.txt
+	@printf '%s\n' 'msl_top case $(CASES)/measure_clock.spef {clock net of the case}' > $(REFUSES_DIR)/top_inputs.txt
 	@if FLAT_MODE=func FLAT_CORNER=SS FLAT_THREADS=$(THREADS) \
 	    FLAT_LANE_INPUTS=$(REFUSES_DIR)/lane_inputs.txt FLAT_LANE_NETLIST=$(CASES)/measure_lane.v \
 	    FLAT_TOP_INPUTS=$(REFUSES_DIR)/top_inputs.txt FLAT_TOP_NETLIST=$(CASES)/measure_top.v \
