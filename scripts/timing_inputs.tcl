@@ -17,7 +17,7 @@ set_thread_count $::env(INPUT_THREADS)
 
 foreach path [list $stage_db $sdc_file {*}$views] {
   if {![file exists $path]} {
-    puts "ERROR: $path is missing"
+    puts "FAIL timing inputs of $block_name: $path is missing"
     exit 1
   }
 }
@@ -28,8 +28,9 @@ read_db $stage_db
 write_verilog $netlist
 
 # A stage saved behind the tree has propagated clocks. Parasitics are taken
-# from the stage's own extraction where there is one, else estimated from the
-# global routes or the placement and written out in the same format.
+# from the stage's own extraction where there is one; a routed stage without
+# one is extracted here, and an earlier stage is estimated from its global
+# routes or its placement and written out in the same format.
 set stage [file rootname [file tail $stage_db]]
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $sdc_file
