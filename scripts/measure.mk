@@ -7,10 +7,28 @@ MEASURE_DIR     := $(BUILD)/measure
 MEASURE_MODES   := func shift
 MEASURE_CORNERS := SS FF
 
-# Latest saved stage of each level; the final figures need routed ones.
-latest_stage = $(firstword $(foreach stage,$(2),$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
-LANE_STAGE ?= $(call latest_stage,msl_lane,6_final 5_route 4_cts 3_place)
-TOP_STAGE  ?= $(call latest_stage,msl_top,6_final 5_route 5_1_grt 4_cts 3_place)
+# Latest stage of each level that is up to date: from the floorplan on, each
+# stage's stamp must still hold the hashes of the built files that it was made
+# from, and its database must be written after the stamp. A stage left over
+# from an earlier run, or one being written, is not measured; edited flow
+# scripts alone do not make a stage stale here. The final figures need routed
+# stages. LANE_STAGE and TOP_STAGE may name a stage instead.
+FLOW_CHAIN := 2_floorplan 3_place 4_cts 5_route 6_final
+current_stage = $(shell chosen=; for stage in $(FLOW_CHAIN); do \
+  stamp=$(BUILD)/$(1)/$$stage.stamp; odb=$(BUILD)/$(1)/$$stage.odb; \
+  [ -e $$stamp ] && [ -e $$odb ] && ! [ $$odb -ot $$stamp ] \
+    && tail -n +2 $$stamp | grep ' $(BUILD)/' | sha256sum --check --quiet > /dev/null 2>&1 || break; \
+  [ $$stage = 2_floorplan ] || chosen=$$stage; done; echo $$chosen)
+
+# The top is placed around the lane's views; views made from another lane
+# layout than the one measured are reported, not refused.
+views_note = tail -n +2 $(BUILD)/msl_lane/views/msl_lane.stamp 2>/dev/null | grep ' $(BUILD)/' \
+  | sha256sum --check --quiet > /dev/null 2>&1 \
+  || echo "NOTE: the top was built on lane views that do not come from the lane layout measured here"
+
+# Each is found once, when first needed.
+LANE_STAGE ?= $(eval LANE_STAGE := $(call current_stage,msl_lane))$(LANE_STAGE)
+TOP_STAGE  ?= $(eval TOP_STAGE := $(call current_stage,msl_top))$(TOP_STAGE)
 
 # Flat timing runs in the layout tool; FLAT_TIMER=sta takes the open timer.
 FLAT_TIMER ?= pnr
@@ -32,6 +50,7 @@ msl_top_TIMING_STAGE    = $(TOP_STAGE)
 # that no rule of the flow runs for them.
 define timing_input_rules
 $(MEASURE_DIR)/$(1)/inputs.stamp: FORCE
+	@[ -n "$$($(1)_TIMING_STAGE)" ] || { echo "FAIL $(1): no placed stage is up to date with its inputs"; exit 1; }
 	$$(call write_stamp,$(BUILD)/$(1)/$$($(1)_TIMING_STAGE).odb \
 	  $$(wildcard $(BUILD)/$(1)/$$($(1)_TIMING_STAGE).spef) $$($(1)_TIMING_VIEWS) \
 	  scripts/timing_inputs.tcl constraints/$(1).func.sdc, stage=$$($(1)_TIMING_STAGE))
@@ -65,6 +84,7 @@ flat_run = \
 .PHONY: flat-timing
 flat-timing: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	@mkdir -p $(MEASURE_DIR)/flat
+	@$(views_note)
 	@status=0; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 	  report=$(MEASURE_DIR)/flat/$${mode}_$${corner}.rpt; \
@@ -111,6 +131,7 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	@mkdir -p $(TARGETS_DIR)
 	@echo "Lane from $$(cut -d' ' -f2- $(MEASURE_DIR)/msl_lane/inputs.txt)"
 	@echo "Top  from $$(cut -d' ' -f2- $(MEASURE_DIR)/msl_top/inputs.txt)"
+	@$(views_note)
 	@status=0; \
 	$(call target_run,$(TARGETS_DIR)/cells.log,TARGET_SCOPE=cells \
 	  TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v) || status=1; \
