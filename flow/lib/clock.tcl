@@ -38,11 +38,26 @@ proc ungated_root {buffer} {
   return ""
 }
 
-# Each macro gets a buffer of its own beside its clock pin, fed beside the
-# nearest leaf buffer of its own clock that no clock gate lies above, since a
-# macro clock is never gated. Each goes on the tree net that carries the
-# fewest of them, so that no buffer above the leaves takes several macros.
-proc attach_sram_clocks {detached master_name} {
+# Tree net a given number of buffers above a leaf buffer's output
+proc feed_net {buffer levels} {
+  set net [[$buffer findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Each macro gets a buffer of its own beside its clock pin, fed from the tree
+# net the given number of buffers above the nearest leaf of its own clock
+# that no clock gate lies above, since a macro clock is never gated. Each
+# goes on the tree net that carries the fewest of them, so that no buffer
+# above the leaves takes several macros.
+proc attach_sram_clocks {detached master_name levels} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -67,7 +82,7 @@ proc attach_sram_clocks {detached master_name} {
     dict for {leaf entry} $leaves {
       lassign $entry buffer root
       if {$root != $port} { continue }
-      set feed [[[$buffer findITerm A] getNet] getName]
+      set feed [[feed_net $buffer $levels] getName]
       set load [expr {[dict exists $used $feed] ? [dict get $used $feed] : 0}]
       lassign [$buffer getLocation] bx by
       set cost [list $load [expr {abs($bx - $x) + abs($by - $y)}]]
@@ -80,7 +95,7 @@ proc attach_sram_clocks {detached master_name} {
     if {$best == ""} {
       utl::error FLW 302 "No ungated leaf of the tree of $port for $name."
     }
-    set feed [[$best findITerm A] getNet]
+    set feed [feed_net $best $levels]
     dict incr used [$feed getName]
     set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
     set output [odb::dbNet_create $block "sram_clock_$count"]

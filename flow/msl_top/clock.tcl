@@ -17,7 +17,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
 
 # SRAM clock pins onto the register tree
-attach_sram_clocks $sram_clocks BUFx12f_ASAP7_75t_L
+attach_sram_clocks $sram_clocks BUFx12f_ASAP7_75t_L 1
 detailed_placement
 
 # Constraints again, now with the tree's latency
