@@ -165,3 +165,38 @@ $(BUILD)/msl_lane/sources.toml: scripts/lane_power_sources.py $(BUILD)/msl_top/2
 
 -include $(wildcard model/*.mk)
 -include flow/flow.mk
+-include scripts/scan.mk
+-include scripts/measure.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Bench runs of the sign-off command, each in its own folder
+.PHONY: $(addprefix bench-,$(BLOCKS))
+$(addprefix bench-,$(BLOCKS)): bench-%:
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$*.bench
+
+BENCH_CHECKS ?= lock,design,bench
+
+# Constraints and taps of each placed level
+.PHONY: $(addprefix early-placed-,$(BLOCKS))
+$(addprefix early-placed-,$(BLOCKS)): early-placed-%: $(BUILD)/%/3_place.def
+	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early-placed
+
+# Steps in order; every step runs, and the run fails if any step failed
+CI_STEPS ?= model-test lint synth bench-msl_lane bench-msl_top \
+            place-msl_lane views-msl_lane place-msl_top early-placed-msl_lane early-placed-msl_top \
+            check-floorplan check-floorplan-refuses scan-msl_lane scan-refuses
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
