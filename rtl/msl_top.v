@@ -238,9 +238,7 @@ module msl_top #(
   );
 
   // Lanes
-  msl_lane #(
-    .S (S)
-  ) u_lane0 (
+  msl_lane u_lane0 (
     .clk             (clk),
     .rst_n           (lane_rst_n[0]),
     .scan_en         (scan_en),
@@ -268,9 +266,7 @@ module msl_top #(
     .res_status      (res0_status)
   );
 
-  msl_lane #(
-    .S (S)
-  ) u_lane1 (
+  msl_lane u_lane1 (
     .clk             (clk),
     .rst_n           (lane_rst_n[1]),
     .scan_en         (scan_en),
@@ -298,9 +294,7 @@ module msl_top #(
     .res_status      (res1_status)
   );
 
-  msl_lane #(
-    .S (S)
-  ) u_lane2 (
+  msl_lane u_lane2 (
     .clk             (clk),
     .rst_n           (lane_rst_n[2]),
     .scan_en         (scan_en),
@@ -328,9 +322,7 @@ module msl_top #(
     .res_status      (res2_status)
   );
 
-  msl_lane #(
-    .S (S)
-  ) u_lane3 (
+  msl_lane u_lane3 (
     .clk             (clk),
     .rst_n           (lane_rst_n[3]),
     .scan_en         (scan_en),
