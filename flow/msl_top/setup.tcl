@@ -35,7 +35,8 @@ set lane_master   msl_lane
 set block_views   [list $lane_views/msl_lane.lef $lane_views/msl_lane_SS.lib]
 set lane_names    {u_lane0 u_lane1 u_lane2 u_lane3}
 
-# Floorplan (um)
+# Floorplan (um). Each shadow channel takes 2 x 525 macro pins; at 20 um the
+# router left shorts on M6 over the pins' edge.
 set target_utilization 0.63
 set core_margin        0.54
 set band_height        175.0
@@ -43,7 +44,7 @@ set lane_channel       12.0
 set edge_strip         16.0
 set macro_halo         2.0
 set lane_halo          2.0
-set channel_width      20.0
+set channel_width      30.0
 set macro_gap          0.48
 set engine_share       0.67
 
