@@ -78,7 +78,7 @@ acknowledged. A read returns the value of the last acknowledged write unless a r
 never drives its acknowledge in reset, and ``reg_ack`` is low in ``reg_rst_n``. A matching acknowledge
 before the request is raised, a new request while the core still holds the previous one, ``reg_ack``
 without a host request and ``reg_ack`` falling while ``reg_req`` is high are errors. With both resets
-inactive, a transfer completes within eight ``reg_clk`` edges of waiting, and from every state a transfer
+inactive, a transfer completes within nine ``reg_clk`` edges of waiting, and from every state a transfer
 can still complete (liveness).
 
 2.3 Findings and decisions
@@ -88,8 +88,9 @@ Each entry below states what the model forced, and the counterexample that shows
 testbench case.
 
 1. The sequence bit must change before the request level. If both change on one edge, the core can see
-   the new level with the old sequence bit, answers with the old bit, and the front end waits forever.
-   The front end therefore toggles the bit and loads the held fields one ``reg_clk`` cycle before it
+   the new level with the old sequence bit and answers with the old bit. The front end ignores that
+   answer, and the model then found a later acknowledge taken while its read data changed. The front
+   end therefore toggles the bit and loads the held fields one ``reg_clk`` cycle before it
    raises the request. Test: back-to-back transfers, reads and writes alternating.
 2. The core keeps its served request through ``rst_n`` while the synchronized request is high, and
    raises the acknowledge again after the reset. If the reset cleared it, a write served just before
