@@ -92,6 +92,7 @@ module msl_engine #(
   wire [3:0]   key_match;
   wire [3:0]   slot_free;
   wire [63:0]  probe_word;
+  wire [135:0] slot_keys;
   wire         cuckoo_scan_compare;
   wire         stash_found;
   wire [5:0]   stash_found_index;
@@ -351,6 +352,7 @@ module msl_engine #(
     .key_match         (key_match),
     .slot_free         (slot_free),
     .probe_word        (probe_word),
+    .slot_keys         (slot_keys),
     .scan_start        (scan_start),
     .scan_compare      (cuckoo_scan_compare),
     .scan_index_next   (scan_index_next),
@@ -370,6 +372,7 @@ module msl_engine #(
   msl_engine_search u_search (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .start       (search_start),
     .set_first   (search_set_first),
     .first_way   (first_way),
@@ -377,7 +380,7 @@ module msl_engine #(
     .probe       (search_probe),
     .probe_ways  (search_probe_ways),
     .probe_index (search_probe_index),
-    .node_key    (probe_word[61:28]),
+    .slot_keys   (slot_keys),
     .slot_free   (slot_free),
     .done        (search_done),
     .found       (search_found),

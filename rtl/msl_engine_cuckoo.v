@@ -6,32 +6,33 @@
 module msl_engine_cuckoo #(
   parameter S = 20
 ) (
-  input  wire        clk,
-  input  wire        reset,
-  input  wire        scan_en,
-  input  wire        clear,
-  input  wire        clear_rows,
-  input  wire [7:0]  clear_row,
-  input  wire [33:0] key,
-  output wire [39:0] key_index,
-  input  wire [3:0]  probe_ways,
-  input  wire [39:0] probe_index,
-  output reg  [3:0]  key_match,
-  output reg  [3:0]  slot_free,
-  output reg  [63:0] probe_word,
-  input  wire        scan_start,
-  input  wire        scan_compare,
-  input  wire [5:0]  scan_index_next,
-  output wire        stash_found,
-  output wire [5:0]  stash_found_index,
-  output wire        stash_free_any,
-  output wire [5:0]  stash_free_index,
-  output wire [63:0] stash_entry,
-  input  wire        access_write,
-  input  wire        stash_write,
-  input  wire [1:0]  write_way,
-  input  wire [9:0]  write_index,
-  input  wire [63:0] write_data
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         clear,
+  input  wire         clear_rows,
+  input  wire [7:0]   clear_row,
+  input  wire [33:0]  key,
+  output wire [39:0]  key_index,
+  input  wire [3:0]   probe_ways,
+  input  wire [39:0]  probe_index,
+  output reg  [3:0]   key_match,
+  output reg  [3:0]   slot_free,
+  output reg  [63:0]  probe_word,
+  output wire [135:0] slot_keys,
+  input  wire         scan_start,
+  input  wire         scan_compare,
+  input  wire [5:0]   scan_index_next,
+  output wire         stash_found,
+  output wire [5:0]   stash_found_index,
+  output wire         stash_free_any,
+  output wire [5:0]   stash_free_index,
+  output wire [63:0]  stash_entry,
+  input  wire         access_write,
+  input  wire         stash_write,
+  input  wire [1:0]   write_way,
+  input  wire [9:0]   write_index,
+  input  wire [63:0]  write_data
 );
 
   localparam ENTRIES = 2 * S;
@@ -156,6 +157,7 @@ module msl_engine_cuckoo #(
       end
 
       assign slot_word[w] = held_word;
+      assign slot_keys[34*w +: 34] = held_word[61:28];
 
       // Key compare, registered
       always @(posedge clk) begin

@@ -4,64 +4,109 @@
 // ----------------------------------------------------------------------------
 
 module msl_engine_search (
-  input  wire        clk,
-  input  wire        reset,
-  input  wire        start,
-  input  wire        set_first,
-  input  wire [1:0]  first_way,
-  input  wire [39:0] key_index,
-  output wire        probe,
-  output reg  [3:0]  probe_ways,
-  output reg  [39:0] probe_index,
-  input  wire [33:0] node_key,
-  input  wire [3:0]  slot_free,
-  output wire        done,
-  output reg         found,
-  output reg  [2:0]  path_length,
-  input  wire [2:0]  path_select,
-  output reg  [1:0]  path_way,
-  output reg  [9:0]  path_index
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+  input  wire         start,
+  input  wire         set_first,
+  input  wire [1:0]   first_way,
+  input  wire [39:0]  key_index,
+  output wire         probe,
+  output reg  [3:0]   probe_ways,
+  output reg  [39:0]  probe_index,
+  input  wire [135:0] slot_keys,
+  input  wire [3:0]   slot_free,
+  output wire         done,
+  output reg          found,
+  output reg  [2:0]   path_length,
+  input  wire [2:0]   path_select,
+  output reg  [1:0]   path_way,
+  output reg  [9:0]   path_index
 );
 
-  localparam [3:0] IDLE          = 4'd0;
-  localparam [3:0] DESCEND       = 4'd1;
-  localparam [3:0] DESCEND_CHECK = 4'd2;
-  localparam [3:0] NODE_PROBE    = 4'd3;
-  localparam [3:0] NODE_WAIT     = 4'd4;
-  localparam [3:0] NODE_LATE     = 4'd5;
-  localparam [3:0] NODE_HASH     = 4'd6;
-  localparam [3:0] ALT_PROBE     = 4'd7;
-  localparam [3:0] ALT_WAIT      = 4'd8;
-  localparam [3:0] ALT_LATE      = 4'd9;
-  localparam [3:0] ALT_CHECK     = 4'd10;
+  localparam [2:0] IDLE          = 3'd0;
+  localparam [2:0] DESCEND       = 3'd1;
+  localparam [2:0] DESCEND_CHECK = 3'd2;
+  localparam [2:0] NODE_HASH     = 3'd3;
+  localparam [2:0] ALT_PROBE     = 3'd4;
+  localparam [2:0] ALT_WAIT      = 3'd5;
+  localparam [2:0] ALT_LATE      = 3'd6;
+  localparam [2:0] ALT_CHECK     = 3'd7;
 
-  reg  [3:0]  state;
-  reg  [33:0] node_key_q;
-  reg  [2:0]  level;
-  reg         finished;
-  reg  [1:0]  node_way [1:5];
-  reg  [9:0]  node_index [1:5];
-  reg  [9:0]  alt_index [1:3][0:3];
-  reg  [2:0]  next_way [0:3];
-  reg  [9:0]  alternative [0:3];
-  reg  [9:0]  lower_alternative [0:3];
-  reg  [1:0]  level_way;
-  reg  [9:0]  level_index;
-  reg  [2:0]  try_way;
-  reg  [1:0]  candidate_way;
-  reg  [9:0]  candidate_index;
-  reg         on_path;
-  reg         skip;
-  reg         free_any;
-  reg  [1:0]  free_way;
-  wire [9:0]  hash_index [0:3];
-  integer     k;
-  integer     w;
+  reg     [2:0]   state;
+  reg     [33:0]  node_key_q;
+  reg     [2:0]   level;
+  reg             finished;
+  reg     [1:0]   node_way [1:5];
+  reg     [9:0]   node_index [1:5];
+  reg     [9:0]   alt_index [1:3][0:3];
+  reg     [2:0]   next_way [0:3];
+  reg     [9:0]   alternative [0:3];
+  reg     [9:0]   lower_alternative [0:3];
+  reg     [1:0]   level_way;
+  reg     [2:0]   try_way;
+  reg     [1:0]   candidate_way;
+  reg     [9:0]   candidate_index;
+  reg             on_path;
+  reg             skip;
+  reg             free_any;
+  reg     [1:0]   free_way;
+  wire    [9:0]   hash_index [0:3];
+  wire    [3:0]   key_store;
+  wire    [3:0]   key_clk;
+  wire    [135:0] level_keys [0:3];
+  reg     [33:0]  next_key;
+  integer         k;
+  integer         w;
+
+  // Keys of the alternatives of each level
+  // The alternative probe of a level reads the entries that the search may
+  // descend into, so their keys are kept per level and a descent needs no
+  // second read. Level 0 keeps the entries read by the key's own lookup.
+  assign key_store[0] = (state == IDLE) & start;
+
+  genvar l;
+  generate
+    for (l = 1; l < 4; l = l + 1) begin : g_store
+      localparam [2:0] LEVEL = l;
+
+      assign key_store[l] = (state == ALT_CHECK) & ~free_any & (level == LEVEL);
+    end
+
+    for (l = 0; l < 4; l = l + 1) begin : g_level
+      reg [135:0] keys;
+
+      msl_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (key_store[l] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (key_clk[l])
+      );
+
+      always @(posedge key_clk[l]) begin
+        keys <= slot_keys;
+      end
+
+      assign level_keys[l] = keys;
+    end
+  endgenerate
+
+  always @(*) begin
+    next_key = 34'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (level == k[2:0]) begin
+        next_key = level_keys[k][34*candidate_way +: 34];
+      end
+    end
+  end
 
   // Alternatives of the node being hashed
-  // The node's key is registered after the read and hashed in the next cycle.
+  // The candidate's key is registered when it is checked and hashed in the
+  // next cycle.
   always @(posedge clk) begin
-    node_key_q <= node_key;
+    if (state == DESCEND_CHECK) begin
+      node_key_q <= next_key;
+    end
   end
 
   msl_cuckoo_hash #(
@@ -107,20 +152,18 @@ module msl_engine_search (
   end
 
   always @(*) begin
-    level_way   = 2'd0;
-    level_index = 10'd0;
+    level_way = 2'd0;
     for (k = 1; k <= 4; k = k + 1) begin
       if (level == k[2:0]) begin
-        level_way   = node_way[k];
-        level_index = node_index[k];
+        level_way = node_way[k];
       end
     end
   end
 
   // Next alternative to descend into
-  // It is registered as a candidate, and checked in the next cycle: the way
-  // the node sits in is not an alternative, and a slot already on the path is
-  // skipped.
+  // The way the node sits in is not an alternative and is passed over at
+  // once. Any other is registered as a candidate and checked in the next
+  // cycle, where a slot already on the path is skipped.
   always @(*) begin
     try_way = 3'd4;
     for (k = 0; k < 4; k = k + 1) begin
@@ -134,7 +177,7 @@ module msl_engine_search (
         on_path = 1'b1;
       end
     end
-    skip = on_path | ((level != 3'd0) & (candidate_way == level_way));
+    skip = on_path;
   end
 
   // First free alternative, ascending way order
@@ -150,18 +193,14 @@ module msl_engine_search (
   end
 
   // Probe requests
-  assign probe = (state == NODE_PROBE) | (state == ALT_PROBE);
+  assign probe = (state == ALT_PROBE);
 
   always @(*) begin
     probe_ways  = 4'd0;
-    probe_index = {4{level_index}};
-    if (state == NODE_PROBE) begin
-      probe_ways[level_way] = 1'b1;
-    end
+    probe_index = {alternative[3], alternative[2], alternative[1], alternative[0]};
     if (state == ALT_PROBE) begin
       probe_ways            = 4'b1111;
       probe_ways[level_way] = 1'b0;
-      probe_index           = {alternative[3], alternative[2], alternative[1], alternative[0]};
     end
   end
 
@@ -203,6 +242,8 @@ module msl_engine_search (
                 alternative[w] <= lower_alternative[w];
               end
             end
+          end else if ((level != 3'd0) & (try_way[1:0] == level_way)) begin
+            next_way[level[1:0]] <= try_way + 3'd1;
           end else begin
             next_way[level[1:0]] <= try_way + 3'd1;
             candidate_way        <= try_way[1:0];
@@ -221,20 +262,11 @@ module msl_engine_search (
               end
             end
             level <= level + 3'd1;
-            state <= NODE_PROBE;
+            state <= NODE_HASH;
             if (level != 3'd3) begin
               next_way[level[1:0] + 2'd1] <= 3'd0;
             end
           end
-        end
-        NODE_PROBE: begin
-          state <= NODE_WAIT;
-        end
-        NODE_WAIT: begin
-          state <= NODE_LATE;
-        end
-        NODE_LATE: begin
-          state <= NODE_HASH;
         end
         NODE_HASH: begin
           for (w = 0; w < 4; w = w + 1) begin
