@@ -96,13 +96,15 @@ module msl_engine_stash #(
   end
 
   // Lowest free entry
-  always @(*) begin
-    free_any   = 1'b0;
-    free_index = {INDEX_WIDTH{1'b0}};
+  // Registered one cycle behind the valid flags. A command reads it long
+  // after the last stash write of the one before.
+  always @(posedge clk) begin
+    free_any   <= 1'b0;
+    free_index <= {INDEX_WIDTH{1'b0}};
     for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
       if (~valid[i]) begin
-        free_any   = 1'b1;
-        free_index = i[INDEX_WIDTH-1:0];
+        free_any   <= 1'b1;
+        free_index <= i[INDEX_WIDTH-1:0];
       end
     end
   end
