@@ -7,7 +7,7 @@
 # patch applied to a copy, and the ECO scripts edit copies of the frozen
 # final databases.
 ECO_DIR        := $(BUILD)/eco
-ECO_PATCHES    := eco/parity.patch eco/tb.patch
+ECO_PATCHES    := eco/parity.patch $(wildcard eco/tb.patch)
 ECO_LANE       := $(ECO_DIR)/msl_lane
 ECO_TOP        := $(ECO_DIR)/msl_top
 

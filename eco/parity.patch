@@ -67,7 +67,7 @@ diff -ruN a/rtl/msl_cuckoo_table.v b/rtl/msl_cuckoo_table.v
    msl_clock_gate u_select_gate (
 diff -ruN a/rtl/msl_cuckoo_way.v b/rtl/msl_cuckoo_way.v
 --- a/rtl/msl_cuckoo_way.v	2026-12-24 08:47:38.180714969 +0000
-+++ b/rtl/msl_cuckoo_way.v	2026-12-24 08:47:42.794176870 +0000
++++ b/rtl/msl_cuckoo_way.v	2026-12-24 10:27:22.107443391 +0000
 @@ -18,6 +18,7 @@
    input  wire [63:0] macro_write_data,
  
@@ -102,31 +102,31 @@ diff -ruN a/rtl/msl_cuckoo_way.v b/rtl/msl_cuckoo_way.v
    // keeps the wide select out of the path from the macros. The select also
    // keeps the unknown data of idle banks out of the result.
    wire [3:0]  bank_match;
-+  wire [63:0] selected_word;
++  wire [3:0]  bank_parity;
    wire [15:0] selected_index;
    wire        index_clock;
  
-@@ -117,13 +116,18 @@
+@@ -117,13 +116,22 @@
    assign bank_match[2] = bank2_data[62] & (bank2_data[61:28] == compare_key);
    assign bank_match[3] = bank3_data[62] & (bank3_data[61:28] == compare_key);
  
--  assign selected_index = ({16{compare_bank[0]}} & bank0_data[27:12])
--                        | ({16{compare_bank[1]}} & bank1_data[27:12])
--                        | ({16{compare_bank[2]}} & bank2_data[27:12])
--                        | ({16{compare_bank[3]}} & bank3_data[27:12]);
-+  assign selected_word = ({64{compare_bank[0]}} & bank0_data)
-+                       | ({64{compare_bank[1]}} & bank1_data)
-+                       | ({64{compare_bank[2]}} & bank2_data)
-+                       | ({64{compare_bank[3]}} & bank3_data);
- 
-+  assign selected_index = selected_word[27:12];
++  // Each bank's parity tree sits beside its macro pins, so that one wire per
++  // bank crosses to the select. The check has a register of its own and is
++  // applied to the hit in R7, which keeps it off the compare path.
++  assign bank_parity[0] = ^bank0_data;
++  assign bank_parity[1] = ^bank1_data;
++  assign bank_parity[2] = ^bank2_data;
++  assign bank_parity[3] = ^bank3_data;
 +
-+  // The parity check has a register of its own and is applied to the hit in
-+  // R7, so that the parity tree stays off the compare path.
+   assign selected_index = ({16{compare_bank[0]}} & bank0_data[27:12])
+                         | ({16{compare_bank[1]}} & bank1_data[27:12])
+                         | ({16{compare_bank[2]}} & bank2_data[27:12])
+                         | ({16{compare_bank[3]}} & bank3_data[27:12]);
+ 
    always @(posedge clk) begin
 -    hit <= compare_valid & (|(compare_bank & bank_match));
 +    hit          <= compare_valid & (|(compare_bank & bank_match));
-+    parity_error <= compare_valid & (^selected_word);
++    parity_error <= compare_valid & (|(compare_bank & bank_parity));
    end
  
    msl_clock_gate u_index_gate (
