@@ -16,7 +16,7 @@ Design Plan.
 
 The ports of ``msl_top`` are listed in the next table, where n is 0 to 3 and
 pipe n is served by lane ``u_lane<n>``. Keys and results of pipe n face
-lane n on the west and east edges. The parameter ``S`` (default 16, legal
+lane n on the west and east edges. The parameter ``S`` (20 as built, legal
 4 to 20) is the only one, and the lanes take it from the top.
 
 =================  ===  =====  ============  ===========================================================

@@ -34,7 +34,7 @@ Core clock, 678 ps                              ``clk``
 Register port clock, 5 ns, asynchronous         ``reg_clk``
 Modes                                           ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
 Resets, active low, asynchronous at the pins    ``rst_n`` (core), ``reg_rst_n`` (register port)
-Size parameter                                  ``S``, fold stash entries per table, default 16, legal 4 to 20
+Size parameter                                  ``S``, fold stash entries per table, 20 as built, legal 4 to 20
 ==============================================  ===============================================================================================
 
 The ports, the registers and every outcome seen at them are specified in the
@@ -620,6 +620,14 @@ least width binds, the core is 263.79 x 183.06 um, the lane 264.87 x
 184.14 um, and the utilization 54.8%. The specification's starting
 utilization of 63% is therefore not reached while the macro columns and the
 least strips set the width. This is an open point of the floorplan.
+
+S was then set to 20, the legal value nearest the estimate (25,124 cells at
+S = 20, 21,606 at 16 and 10,517 at 4, from synthesis at SS). With 4,691 um2
+of cells the lane is 266.92 x 184.14 um and its starting utilization 55.8%.
+Reaching 63% would need a core about 230 um wide, which leaves 11 um pin
+channels beside the macros, narrower than the channels that routed clean
+(the top's 256x256 pairs needed 30 um). The lane therefore keeps its 20 um
+channels, and the miss is listed as open.
 
 The lane's pins per edge are counted in the next table. Edge pins use M4 on
 the west and east edges and M5 on the north edge.
