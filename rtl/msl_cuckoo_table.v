@@ -10,6 +10,9 @@ module msl_cuckoo_table #(
   input  wire        reset,
   input  wire        scan_en,
 
+  input  wire        next_valid,
+  input  wire [33:0] next_key,
+
   input  wire        lookup,
   input  wire [33:0] key,
   input  wire [33:0] stash_lower_key,
@@ -96,40 +99,68 @@ module msl_cuckoo_table #(
   assign commit_bank[3] = (hold_index[9:8] == 2'd3);
 
   // ==========================================================================
-  // R5: index hashes and ways
+  // R4: index hashes
   // ==========================================================================
 
-  wire [3:0]  way_hit;
-  wire [15:0] way_index [0:3];
+  // The key is hashed as its IDs are formed, so that R5 only selects the
+  // registered index against the held write.
+  wire [9:0] hash_index [0:3];
+  wire       hash_clock;
+
+  msl_clock_gate u_hash_gate (
+    .clk         (clk),
+    .enable      (next_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (hash_clock)
+  );
 
   genvar way;
   generate
-    for (way = 0; way < 4; way = way + 1) begin : g_way
+    for (way = 0; way < 4; way = way + 1) begin : g_hash
       localparam [9:0] POLY = (way == 0) ? 10'h233 :
                               (way == 1) ? 10'h3D9 :
                               (way == 2) ? 10'h175 :
                                            10'h2B9;
 
-      wire [9:0] hash_index;
+      wire [9:0] next_index;
+      reg  [9:0] current_index;
+
+      msl_cuckoo_hash #(.POLY(POLY)) u_hash (
+        .key   (next_key),
+        .index (next_index)
+      );
+
+      always @(posedge hash_clock) begin
+        current_index <= next_index;
+      end
+
+      assign hash_index[way] = current_index;
+    end
+  endgenerate
+
+  // ==========================================================================
+  // R5: bank control and ways
+  // ==========================================================================
+
+  wire [3:0]  way_hit;
+  wire [15:0] way_index [0:3];
+
+  generate
+    for (way = 0; way < 4; way = way + 1) begin : g_way
       wire [3:0] bank_read;
       wire [3:0] bank_write;
       wire [3:0] bank_enable;
       wire [7:0] macro_address;
 
-      msl_cuckoo_hash #(.POLY(POLY)) u_hash (
-        .key   (key),
-        .index (hash_index)
-      );
-
-      assign bank_read[0] = lookup & (hash_index[9:8] == 2'd0);
-      assign bank_read[1] = lookup & (hash_index[9:8] == 2'd1);
-      assign bank_read[2] = lookup & (hash_index[9:8] == 2'd2);
-      assign bank_read[3] = lookup & (hash_index[9:8] == 2'd3);
+      assign bank_read[0] = lookup & (hash_index[way][9:8] == 2'd0);
+      assign bank_read[1] = lookup & (hash_index[way][9:8] == 2'd1);
+      assign bank_read[2] = lookup & (hash_index[way][9:8] == 2'd2);
+      assign bank_read[3] = lookup & (hash_index[way][9:8] == 2'd3);
 
       assign bank_write  = {4{clear_write}} | ({4{commit_way[way]}} & commit_bank);
       assign bank_enable = bank_write | bank_read;
 
-      assign macro_address = clear_write ? clear_row : (commit_table ? hold_index[7:0] : hash_index[7:0]);
+      assign macro_address = clear_write ? clear_row : (commit_table ? hold_index[7:0] : hash_index[way][7:0]);
 
       msl_cuckoo_way u_way (
         .clk              (clk),
@@ -137,7 +168,7 @@ module msl_cuckoo_table #(
         .scan_en          (scan_en),
         .lookup           (lookup),
         .key              (key),
-        .bank             (hash_index[9:8]),
+        .bank             (hash_index[way][9:8]),
         .macro_address    (macro_address),
         .macro_enable     (bank_enable),
         .macro_write      (bank_write),

@@ -12,7 +12,8 @@ module msl_fold_table #(
 
   input  wire         lookup,
   input  wire [127:0] address,
-  input  wire [127:0] stash_address,
+  input  wire [127:0] stash_lower_address,
+  input  wire [127:0] stash_upper_address,
 
   input  wire         write,
   input  wire [10:0]  write_id,
@@ -23,6 +24,7 @@ module msl_fold_table #(
   input  wire [7:0]   clear_row,
 
   output reg          found,
+  output reg  [10:0]  next_id,
   output reg  [10:0]  id,
   output reg  [10:0]  stash_lower_id,
   output reg  [10:0]  stash_upper_id
@@ -108,16 +110,17 @@ module msl_fold_table #(
   );
 
   msl_fold_stash #(.S(S)) u_stash (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .lookup      (lookup),
-    .address     (stash_address),
-    .write       (write_stash),
-    .write_index (write_id[4:0]),
-    .write_data  (write_data),
-    .hit         (stash_hit),
-    .index       (stash_index)
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .lookup        (lookup),
+    .lower_address (stash_lower_address),
+    .upper_address (stash_upper_address),
+    .write         (write_stash),
+    .write_index   (write_id[4:0]),
+    .write_data    (write_data),
+    .hit           (stash_hit),
+    .index         (stash_index)
   );
 
   // ==========================================================================
@@ -182,23 +185,24 @@ module msl_fold_table #(
   // R4: ID and hit
   // ==========================================================================
 
-  reg  [10:0] match_id;
   wire        match_any;
   wire        id_clock;
 
   assign match_any = (|way0_match) | (|way1_match) | stash_hit;
 
+  // The ID is also given out ahead of its register, for the cuckoo hashes
+  // that are registered beside it.
   always @(*) begin
     if (way0_match[0]) begin
-      match_id = {3'b000, r3_row0};
+      next_id = {3'b000, r3_row0};
     end else if (way0_match[1]) begin
-      match_id = {3'b001, r3_row0};
+      next_id = {3'b001, r3_row0};
     end else if (way1_match[0]) begin
-      match_id = {3'b010, r3_row1};
+      next_id = {3'b010, r3_row1};
     end else if (way1_match[1]) begin
-      match_id = {3'b011, r3_row1};
+      next_id = {3'b011, r3_row1};
     end else begin
-      match_id = {6'b100000, stash_index};
+      next_id = {6'b100000, stash_index};
     end
   end
 
@@ -215,9 +219,9 @@ module msl_fold_table #(
 
   // Separate copies feed the two halves of the cuckoo stash compare.
   always @(posedge id_clock) begin
-    id             <= match_id;
-    stash_lower_id <= match_id;
-    stash_upper_id <= match_id;
+    id             <= next_id;
+    stash_lower_id <= next_id;
+    stash_upper_id <= next_id;
   end
 
 endmodule

@@ -72,8 +72,10 @@ module msl_lane #(
   reg  [11:0]  r1_vlan;
   reg  [127:0] r1_source;
   reg  [127:0] r1_group;
-  reg  [127:0] r1_source_stash;
-  reg  [127:0] r1_group_stash;
+  reg  [127:0] r1_source_stash_lower;
+  reg  [127:0] r1_source_stash_upper;
+  reg  [127:0] r1_group_stash_lower;
+  reg  [127:0] r1_group_stash_upper;
   reg  [7:0]   r1_tag;
 
   // A key is answered as cleared when the sweep was running in its pin
@@ -90,15 +92,17 @@ module msl_lane #(
     end
   end
 
-  // Each address is captured twice: one copy feeds the hashes and the copies
-  // beside the banks, the other the stash compare.
+  // Each address is captured three times: one copy feeds the hashes and the
+  // copies beside the banks, the others one half of the stash compare each.
   always @(posedge clk) begin
-    r1_vlan         <= key_vlan;
-    r1_source       <= key_src;
-    r1_group        <= key_grp;
-    r1_source_stash <= key_src;
-    r1_group_stash  <= key_grp;
-    r1_tag          <= key_tag;
+    r1_vlan               <= key_vlan;
+    r1_source             <= key_src;
+    r1_group              <= key_grp;
+    r1_source_stash_lower <= key_src;
+    r1_source_stash_upper <= key_src;
+    r1_group_stash_lower  <= key_grp;
+    r1_group_stash_upper  <= key_grp;
+    r1_tag                <= key_tag;
   end
 
   reg          fold_write_enable;
@@ -157,50 +161,56 @@ module msl_lane #(
   // ==========================================================================
 
   wire        source_found;
+  wire [10:0] source_next_id;
   wire [10:0] source_id;
   wire [10:0] source_stash_lower_id;
   wire [10:0] source_stash_upper_id;
   wire        group_found;
+  wire [10:0] group_next_id;
   wire [10:0] group_id;
   wire [10:0] group_stash_lower_id;
   wire [10:0] group_stash_upper_id;
 
   msl_fold_table #(.S(S)) u_source (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .lookup           (r1_lookup),
-    .address          (r1_source),
-    .stash_address    (r1_source_stash),
-    .write            (source_write),
-    .write_id         (fold_write_id),
-    .write_data       (fold_write_data),
-    .macro_write_data (fold_macro_data),
-    .clear_write      (clear_write),
-    .clear_row        (clear_row),
-    .found            (source_found),
-    .id               (source_id),
-    .stash_lower_id   (source_stash_lower_id),
-    .stash_upper_id   (source_stash_upper_id)
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .lookup              (r1_lookup),
+    .address             (r1_source),
+    .stash_lower_address (r1_source_stash_lower),
+    .stash_upper_address (r1_source_stash_upper),
+    .write               (source_write),
+    .write_id            (fold_write_id),
+    .write_data          (fold_write_data),
+    .macro_write_data    (fold_macro_data),
+    .clear_write         (clear_write),
+    .clear_row           (clear_row),
+    .found               (source_found),
+    .next_id             (source_next_id),
+    .id                  (source_id),
+    .stash_lower_id      (source_stash_lower_id),
+    .stash_upper_id      (source_stash_upper_id)
   );
 
   msl_fold_table #(.S(S)) u_group (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .lookup           (r1_lookup),
-    .address          (r1_group),
-    .stash_address    (r1_group_stash),
-    .write            (group_write),
-    .write_id         (fold_write_id),
-    .write_data       (fold_write_data),
-    .macro_write_data (fold_macro_data),
-    .clear_write      (clear_write),
-    .clear_row        (clear_row),
-    .found            (group_found),
-    .id               (group_id),
-    .stash_lower_id   (group_stash_lower_id),
-    .stash_upper_id   (group_stash_upper_id)
+    .clk                 (clk),
+    .reset               (reset),
+    .scan_en             (scan_en),
+    .lookup              (r1_lookup),
+    .address             (r1_group),
+    .stash_lower_address (r1_group_stash_lower),
+    .stash_upper_address (r1_group_stash_upper),
+    .write               (group_write),
+    .write_id            (fold_write_id),
+    .write_data          (fold_write_data),
+    .macro_write_data    (fold_macro_data),
+    .clear_write         (clear_write),
+    .clear_row           (clear_row),
+    .found               (group_found),
+    .next_id             (group_next_id),
+    .id                  (group_id),
+    .stash_lower_id      (group_stash_lower_id),
+    .stash_upper_id      (group_stash_upper_id)
   );
 
   // ==========================================================================
@@ -315,6 +325,8 @@ module msl_lane #(
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .next_valid      (r3_valid),
+    .next_key        ({r3_vlan, source_next_id, group_next_id}),
     .lookup          (r4_lookup),
     .key             ({r4_vlan, source_id, group_id}),
     .stash_lower_key ({r4_stash_lower_vlan, source_stash_lower_id, group_stash_lower_id}),
