@@ -83,7 +83,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x256",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "msl_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -33,6 +33,8 @@
     "top": "msl_tb",
     "instance": "dut.u_lane0",
     "files": [
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/fakeram7_2048x39.v",
       "rtl/msl_sync.v",
       "rtl/msl_sram_256x256.v",
       "rtl/msl_sram_2048x39.v",

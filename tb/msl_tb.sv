@@ -1005,6 +1005,7 @@ module msl_tb;
                              input int expect_code, input int expect_sid, input int expect_gid,
                              input string origin, output outcome_t outcome);
     int          predicted;
+    int          planned;
     int          want_sid;
     int          want_gid;
     logic [31:0] result;
@@ -1019,11 +1020,16 @@ module msl_tb;
       want_sid = predict_fold_id(0, key.src);
       want_gid = predict_fold_id(1, key.grp);
     end
+    planned = expect_code;
     if (expect_code < 0) begin
       expect_code = predicted;
+      planned     = predicted;
     end else if (expect_code != predicted && !(predicted == CODE_INSERTED && expect_code == CODE_CUCKOO)) begin
       fail($sformatf("%s: record expects code %0d, the specified rules give %0d", what, expect_code, predicted));
+      planned = predicted;
     end
+    if (planned == CODE_CUCKOO)
+      planned = CODE_INSERTED;
     if (expect_sid >= 0 && want_sid >= 0 && expect_sid != want_sid && expect_code == predicted)
       fail($sformatf("%s: record expects source ID %0d, the specified allocation gives %0d", what, expect_sid,
                      want_sid));
@@ -1036,7 +1042,8 @@ module msl_tb;
       expect_gid = want_gid;
 
     stage_arguments(key, index, flags);
-    open_pending(op, key, index, expect_code);
+    // Lookups during the command are judged by the rules where a record disagrees with them
+    open_pending(op, key, index, planned);
     reg_write(ADDR_COMMAND, 32'(op));
     commands++;
     wait_idle(outcome.status);

@@ -1,0 +1,37 @@
+// ----------------------------------------------------------------------------
+// fakeram7_2048x39.v
+// Reference count SRAM model with plain writes
+// ----------------------------------------------------------------------------
+
+// The kit's model ORs each write into the old word. This one stores the word,
+// and otherwise behaves alike: read data one edge after an enabled cycle,
+// unknown after a cycle with ce_in low, and the whole array unknown after an
+// enabled cycle with an unknown address or write enable.
+
+module fakeram7_2048x39 (
+  output reg  [38:0]  rd_out,
+  input  wire [10:0]   addr_in,
+  input  wire         we_in,
+  input  wire [38:0]  wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [38:0] mem [0:2047];
+  integer    i;
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (i = 0; i < 2048; i = i + 1)
+          mem[i] <= {39{1'bx}};
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {39{1'bx}};
+    end
+  end
+
+endmodule
