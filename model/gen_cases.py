@@ -40,7 +40,7 @@ KIND_END    = 0xFF
 
 NO_CHECK = 0xFFFF
 
-CASE_STASH_SIZE = 16
+CASE_STASH_SIZE = 20
 
 
 def pack(kind, expect=0, source_id=0, group_id=0, vlan=0, index=0, flags=0,
@@ -227,11 +227,13 @@ def changes_only(ways):
 
 
 def colliding_keys(base):
-    """64 keys whose candidates cover 13 cuckoo slots.
+    """64 keys whose candidates cover 14 cuckoo slots.
 
     The first 32 vary way 0 (two values), way 1 (four) and way 3 (four) only.
-    The other 32 add a difference that moves ways 0 and 2 together, with the
-    way-0 part held to one value, so they add one slot in each of those ways.
+    The next 16 add a difference that moves ways 0 and 2 together, with the
+    way-0 part held to one value, so the first 48 cover 13 slots. The last 16
+    give way 0 a fourth value. Every candidate of every key lies in the 14
+    slots, so once they are full no path exists.
     """
     way0 = changes_only([0])[:1]
     way1 = changes_only([1])[:2]
@@ -239,6 +241,7 @@ def colliding_keys(base):
     ways02 = changes_only([0, 2])[0]
     keys = [base ^ a ^ b ^ c for a in span(way0) for b in span(way1) for c in span(way3)]
     keys += [base ^ ways02 ^ b ^ c for b in span(way1) for c in span(way3)]
+    keys += [base ^ ways02 ^ a ^ b ^ c for a in way0 for b in span(way1) for c in span(way3)]
     return keys
 
 
@@ -496,7 +499,11 @@ def case_fold_fill():
 
 
 def fill_order(keys, stash_size, tries=50):
-    """Key order reaching the cuckoo-full result soonest, from seeded shuffles."""
+    """Key order reaching the cuckoo-full result soonest, from seeded shuffles.
+
+    The order ends with the first key refused, after every candidate slot and
+    stash entry was filled.
+    """
     best = None
     for seed in range(tries):
         order = keys[:]
@@ -509,15 +516,21 @@ def fill_order(keys, stash_size, tries=50):
             for step in range(len(path) - 1, 0, -1):
                 table.write(path[step], table.read(path[step - 1]))
             table.write(path[0], msl.cuckoo_word(key, 0, 0))
+        else:
+            continue
         if best is None or count < best[0]:
             best = (count, order)
+    if best is None:
+        raise AssertionError("%d keys never fill %d slots and %d stash entries"
+                             % (len(keys), len(candidate_slots(keys)), 2 * stash_size))
+    assert best[0] == len(candidate_slots(keys)) + 2 * stash_size + 1
     return best[1][:best[0]]
 
 
 def case_cuckoo_fill():
     case = Case("cuckoo_fill")
     keys = colliding_keys(msl.cuckoo_key(0x160, 0x21, 0x42))
-    assert len(candidate_slots(keys)) == 13
+    assert len(candidate_slots(keys)) == 14
     order = fill_order(keys, case.stash_size)
     addresses = KeyAddresses(ip("2001:db8:60::"), ip("ff3e::8000:6000"))
 
@@ -585,7 +598,8 @@ def moves_order(keys, tries=400):
 
 def case_moves():
     case = Case("moves")
-    keys = colliding_keys(msl.cuckoo_key(0x170, 0x13, 0x57))
+    # The 13-slot keys give short orders with paths of two, three and four moves
+    keys = colliding_keys(msl.cuckoo_key(0x170, 0x13, 0x57))[:48]
     order = moves_order(keys)
     addresses = KeyAddresses(ip("2001:db8:70::"), ip("ff3e::8000:7000"))
 

@@ -20,7 +20,7 @@ CUCKOO_ENTRIES = 1024
 MAX_MOVES      = 4
 COUNT_LIMIT    = 8191
 ID_SPACE       = 2048
-DEFAULT_S      = 16
+DEFAULT_S      = 20
 
 # Opcodes and result codes ---------------------------------------------------
 

@@ -378,7 +378,7 @@ class CuckooTest(unittest.TestCase):
         # the stash is used only when no such path exists, and after every
         # single write each stored key can still be found.
         rng = random.Random(6)
-        table = msl.CuckooTable(16)
+        table = msl.CuckooTable(2 * msl.DEFAULT_S)
         lengths = set()
         for number in range(4200):
             key = rng.getrandbits(34)
@@ -427,7 +427,9 @@ class CuckooTest(unittest.TestCase):
                 self.assertTrue(case.model.engine.shadows.same_as(before.shadows))
                 self.assertEqual(case.model.engine.source_counts, before.source_counts)
                 break
-        self.assertEqual(codes.count(msl.INSERTED), 13 + 32)
+        self.assertEqual(codes[-1], msl.CUCKOO_FULL)
+        self.assertEqual(codes.count(msl.INSERTED),
+                         len(gen_cases.candidate_slots(keys)) + 2 * case.stash_size)
 
 # Case files -----------------------------------------------------------------
 
