@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=cases +case=basic,zero_address,duplicates,ids_zero",
