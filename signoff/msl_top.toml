@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/msl_top.limits.toml"
+include = ["signoff/msl_top.limits.toml", "signoff/msl_top.sources.toml"]
 design  = "design.json"
 
 [files]
@@ -92,3 +92,12 @@ reason = "request fields held from launch to the next launch; the core loads the
 scheme = "qualified"
 from   = ["u_reg_core.answer_data"]
 reason = "read data held while the answer is high; the front end loads it behind the synchronized answer"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The feed points in msl_top.sources.toml come from the top's floorplan.
+[[rebuilt]]
+committed = "signoff/msl_top.sources.toml"
+built     = "build/msl_top/sources.toml"

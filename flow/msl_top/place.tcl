@@ -148,6 +148,47 @@ utl::info FLW 222 "Fixed $anchored bus registers and drivers above lane 0."
 set_dont_touch [get_cells write_repeater_*]
 set_dont_touch [get_nets write_repeater_*]
 
+# -----------------------------------------------------------------------------
+# Slot marker fan-out
+# -----------------------------------------------------------------------------
+
+# key_slot enters at the middle of the stack and reaches every lane within its
+# 450 ps budget only on a star: one repeater a lane in the west strip, beside
+# the pin for the two middle lanes and halfway for the outer ones. The
+# engine's own loads stay on the port's net.
+set slot_net [$block findNet key_slot]
+set slot_port_y [[[lindex [$slot_net getBTerms] 0] getBBox] yMin]
+set strip_x [expr {round(($core_margin + $edge_strip / 2) * [$block getDbUnitsPerMicron])}]
+foreach lane $lanes {
+  set load [$lane findITerm key_slot]
+  lassign [$load getAvgXY] found x y
+  set distance [expr {abs($y - $slot_port_y)}]
+  set aim [expr {$distance > 150000 ? ($y + $slot_port_y) / 2 : $slot_port_y}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $strip_x && [$box xMax] >= $strip_x && abs([$box yMin] - $aim) < 20000} { lappend rows $row }
+  }
+  set rows [lsort -command [list apply {{y a b} {
+    expr {abs([[$a getBBox] yMin] - $y) < abs([[$b getBBox] yMin] - $y) ? -1 : 1}
+  }} $aim] $rows]
+  set place [free_place $strip_x $rows $repeater_width]
+  if {$place == {}} { utl::error FLW 223 "No room for the slot repeater of [$lane getName]." }
+  set name "slot_repeater_[string index [$lane getName] end]"
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set output [odb::dbNet_create $block $name]
+  [$repeater findITerm A] connect $slot_net
+  [$repeater findITerm Y] connect $output
+  $load disconnect
+  $load connect $output
+  lassign $place px py orient
+  $repeater setOrient $orient
+  $repeater setLocation $px $py
+  $repeater setPlacementStatus FIRM
+}
+set_dont_touch [get_cells slot_repeater_*]
+set_dont_touch [get_nets slot_repeater_*]
+
 # Port buffers, placed in the edge strips
 buffer_ports -inputs -outputs
 

@@ -13,7 +13,7 @@ source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/taps.tcl
 source $flow_dir/lib/clock.tcl
 
-set_thread_count 8
+set_thread_count 6
 
 # Files
 proc setting {name default} {
