@@ -59,18 +59,7 @@ proc feed_net {buffer levels} {
 # above the leaves takes several macros.
 proc attach_sram_clocks {detached master_name levels} {
   set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
-    set net [[$inst findITerm CLK] getNet]
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} { continue }
-      set buffer [$driver getInst]
-      if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $leaves [$buffer getName]]} { continue }
-      set root [ungated_root $buffer]
-      if {$root != ""} { dict set leaves [$buffer getName] [list $buffer $root] }
-    }
-  }
+  set leaves [ungated_leaves]
 
   set master [[ord::get_db] findMaster $master_name]
   set used {}
@@ -97,14 +86,168 @@ proc attach_sram_clocks {detached master_name levels} {
     }
     set feed [feed_net $best $levels]
     dict incr used [$feed getName]
-    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
-    set output [odb::dbNet_create $block "sram_clock_$count"]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    hang_sram_clock $block $master $pin $feed [list [expr {int($x)}] [expr {int($y)}]] $count
     incr count
   }
   utl::info FLW 303 "Hung $count SRAM clock pins on the register tree."
+}
+
+# Leaf buffers of the tree that buffers alone lead up to from a port
+proc ungated_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]] || [dict exists $leaves [$buffer getName]]} { continue }
+      set root [ungated_root $buffer]
+      if {$root != ""} { dict set leaves [$buffer getName] [list $buffer $root] }
+    }
+  }
+  return $leaves
+}
+
+proc hang_sram_clock {block master pin feed location index} {
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  set output [odb::dbNet_create $block "sram_clock_$index"]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# Mean of a pin's early and late clock arrival in the first corner, in ps
+proc clock_arrival {pin_name} {
+  set scenes [sta::scenes]
+  set option [expr {[llength $scenes] > 1 ? [list -scene [[lindex $scenes 0] name]] : {}}]
+  with_output_to_variable text [list report_arrival {*}$option [sta::find_pin $pin_name]]
+  if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { return "" }
+  return [expr {($early + $late) / 2}]
+}
+
+# Each macro is clocked at a set time against the mean arrival at the
+# registers (offsets in ps by macro master, below 0 for earlier). Its buffer
+# stands at the driver of the ungated tree net that comes closest to that
+# time once the buffer and the wire to the macro are added, so that the net
+# takes one buffer input and no long wire, and the registers below it keep
+# their arrival. The wire's delay per micron is measured after a first
+# choice, and the macros are hung again with it, then with each macro's own.
+proc attach_sram_clocks_at {detached master_name offsets {rounds 4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set sum 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival == ""} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr registers
+  }
+  set mean [expr {$sum / $registers}]
+
+  # Every buffer from the ungated leaves up to their port
+  set taps {}
+  dict for {leaf entry} [ungated_leaves] {
+    lassign $entry buffer root
+    while {$buffer != "" && ![dict exists $taps [$buffer getName]]} {
+      set arrival [clock_arrival [$buffer getName]/Y]
+      dict set taps [$buffer getName] [list $buffer $root $arrival]
+      set net [[$buffer findITerm A] getNet]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+    }
+  }
+
+  # Buffer delay and wire delay per micron, both in ps. Each round picks
+  # taps by the delays measured in the last, and each macro keeps the tap
+  # that came closest to its aim over all rounds.
+  set buffer_delay 25.0
+  set wire_delay 0.8
+  set own_delay {}
+  set best_tap {}
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set last [expr {$round > $rounds}]
+    set used {}
+    set count 0
+    set chosen {}
+    dict for {name port} $detached {
+      set inst [$block findInst $name]
+      set pin [$inst findITerm clk]
+      set target [expr {$mean + [dict get $offsets [[$inst getMaster] getName]]}]
+      lassign [$pin getAvgXY] found x y
+      set best ""
+      dict for {tap entry} $taps {
+        lassign $entry buffer root arrival
+        if {$root != $port || $arrival == ""} { continue }
+        if {$last && $tap != [lindex [dict get $best_tap $name] 0]} { continue }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
+        set feed [[$buffer findITerm Y] getNet]
+        set load [expr {[dict exists $used [$feed getName]] ? [dict get $used [$feed getName]] : 0}]
+        set slope [expr {[dict exists $own_delay $name] ? [dict get $own_delay $name] : $wire_delay}]
+        set expected [expr {$arrival + $buffer_delay + $slope * $distance}]
+        set cost [expr {abs($expected - $target) + 0.1 * $distance + 10.0 * $load}]
+        if {$best == "" || $cost < $lowest} {
+          set best $buffer
+          set lowest $cost
+          set guess [list $arrival $distance $target]
+        }
+      }
+      if {$best == ""} {
+        utl::error FLW 302 "No ungated tree buffer of $port for $name."
+      }
+      set feed [[$best findITerm Y] getNet]
+      dict incr used [$feed getName]
+      hang_sram_clock $block $master $pin $feed [$best getLocation] $count
+      dict set chosen $name [concat [$best getName] $guess]
+      incr count
+    }
+    estimate_parasitics -placement
+
+    set slopes {}
+    set worst 0.0
+    dict for {name guess} $chosen {
+      lassign $guess tap arrival distance target
+      set actual [clock_arrival $name/clk]
+      set error [expr {abs($actual - $target)}]
+      set worst [expr {max($worst, $error)}]
+      if {![dict exists $best_tap $name] || $error < [lindex [dict get $best_tap $name] 1]} {
+        dict set best_tap $name [list $tap $error]
+      }
+      if {$last} {
+        utl::info FLW 304 [format "%s %.0f um from its tap, aimed at %+.0f ps, clocked at %+.0f ps." \
+          $name $distance [expr {$target - $mean}] [expr {$actual - $mean}]]
+      }
+      if {$distance > 10} {
+        set slope [expr {($actual - $arrival - $buffer_delay) / $distance}]
+        lappend slopes $slope
+        if {$round > 1} { dict set own_delay $name $slope }
+      }
+    }
+    utl::info FLW 305 [format "Round %d: wire %.2f ps/um, worst macro %.0f ps off its aim." $round $wire_delay $worst]
+    if {$last} { break }
+    if {[llength $slopes]} {
+      set wire_delay [lindex [lsort -real $slopes] [expr {[llength $slopes] / 2}]]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [$block findInst "sram_clock_buffer_$index"]
+      set output [$block findNet "sram_clock_$index"]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] != $buffer} { $iterm disconnect }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  utl::info FLW 303 [format "Hung %d SRAM clock pins on the register tree, mean register arrival %.0f ps." $count $mean]
 }

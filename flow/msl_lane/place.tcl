@@ -19,9 +19,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Scan chains by location
 stitch_scan_chains $scan_chains $first_stage_name $report_dir/scan_chains.rpt
 
-# Repair and legalization
+# Repair and legalization. scan_en is held by case analysis in both modes,
+# and its net would keep all its loads without -case_ports.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose

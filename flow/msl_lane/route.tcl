@@ -15,6 +15,7 @@ global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the changes again
+repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 20
 detailed_placement
@@ -24,8 +25,10 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 save_stage 5_1_grt
 
-# Detailed route
+# Detailed route, then repair on extracted wires with routing of each round
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+repair_routed_timing -hold_margin 8 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -design_args -case_ports -route_args [list -output_drc $report_dir/5_route_drc.rpt]
 save_stage 5_route
 
 # Timing on extracted wires; the database is saved first, since extraction

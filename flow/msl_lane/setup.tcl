@@ -58,8 +58,8 @@ set first_stage_name *stage1*
 set pipeline_stages {
   R1 {r1_*/D fold_write_*/D cuckoo_write_*/D reset*/D}
   R2 {r2_*/D *.r2_*/D *.compare_address*/D *stash.match*/D *u_source.*u_macro/*_in* *u_group.*u_macro/*_in*}
-  R3 {r3_*/D *.r3_*/D *u_way?.match*/D}
-  R4 {r4_*/D *.found*/D *.id*/D}
+  R3 {r3_*/D *.r3_*/D *u_way?.match*/D *u_source.u_stash.hit/D *u_source.u_stash.index*/D *u_group.u_stash.hit/D *u_group.u_stash.index*/D}
+  R4 {r4_*/D *.found*/D *.id*/D *.current_index*/D}
   R5 {r5_*/D *.r5_*/D *u_way.compare_*/D *u_cuckoo.*u_macro/*_in*}
   R6 {r6_*/D *.r6_*/D *u_way.hit*/D *u_way.index*/D}
   R7 {r7_*/D *u_cuckoo.hit*/D *u_cuckoo.index*/D}
