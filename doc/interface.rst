@@ -42,7 +42,7 @@ Port               Dir  Width  Edge          Description
 ``reg_addr``       in   12     north         Word address
 ``reg_wdata``      in   32     north         Write data
 ``reg_ack``        out  1      north         Acknowledge
-``reg_rdata``      out  32     north         Read data, valid while reg_ack = 1 and 0 otherwise
+``reg_rdata``      out  32     north         Read data, held from one acknowledge to the next
 ``scan_en``        in   1      west, middle  Scan shift enable, 0 in functional mode
 ``scan_in``        in   40     west          Scan chain inputs, chains 8n to 8n+7 in lane n, 32 to 39 in
                                              the top

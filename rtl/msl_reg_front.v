@@ -92,18 +92,17 @@ module msl_reg_front (
   end
 
   // Read data
-  // Valid while reg_ack is high and 0 otherwise.
-  assign ack_drop = reg_ack & ~reg_req;
-
+  // Held from one acknowledge to the next, so a host that samples it late
+  // still reads its own answer.
   msl_clock_gate u_read_data_gate (
     .clk         (reg_clk),
-    .enable      (accept | ack_drop | reset),
+    .enable      (accept | reset),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
   always @(posedge read_data_clk) begin
-    if (reset | ~accept) begin
+    if (reset) begin
       reg_rdata <= 32'd0;
     end else begin
       reg_rdata <= answer_data;
