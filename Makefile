@@ -167,6 +167,8 @@ $(BUILD)/msl_lane/sources.toml: scripts/lane_power_sources.py $(BUILD)/msl_top/2
 -include flow/flow.mk
 -include scripts/scan.mk
 -include scripts/measure.mk
+-include scripts/power.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
