@@ -91,6 +91,8 @@ module msl_reg_front (
     request_data    <= reg_wdata;
   end
 
+  assign ack_drop = reg_ack & ~reg_req;
+
   // Read data
   // Held from one acknowledge to the next, so a host that samples it late
   // still reads its own answer.
