@@ -99,7 +99,7 @@ var
   completed        : boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 -- A first flop that samples a changing input may resolve either way, so the
