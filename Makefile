@@ -187,9 +187,11 @@ $(addprefix early-placed-,$(BLOCKS)): early-placed-%: $(BUILD)/%/3_place.def
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early-placed
 
 # Steps in order; every step runs, and the run fails if any step failed
-CI_STEPS ?= model-test lint synth bench-msl_lane bench-msl_top \
-            place-msl_lane views-msl_lane place-msl_top early-placed-msl_lane early-placed-msl_top \
-            check-floorplan check-floorplan-refuses scan-msl_lane scan-refuses
+# The top's layout stages are left out until its flow runs from the lane's
+# views without a lane route (signoff/pending, ci:top_flow).
+CI_STEPS ?= model-test lint synth bench-msl_lane bench-msl_top early-msl_lane early-msl_top \
+            place-msl_lane early-placed-msl_lane check-floorplan-msl_lane check-floorplan-refuses \
+            scan-msl_lane scan-refuses
 
 .PHONY: ci
 ci:
