@@ -42,6 +42,7 @@ module msl_engine_cuckoo #(
   reg  [3:0]         read_valid;
   reg  [1:0]         read_bank [0:3];
   reg  [5:0]         scan_index;
+  reg  [ENTRIES-1:0] scan_select;
   reg                scan_match;
   reg  [5:0]         scan_last;
   reg                found_q;
@@ -57,7 +58,6 @@ module msl_engine_cuckoo #(
   wire [3:0]         macro_enable;
   wire [7:0]         macro_row [0:3];
   wire [ENTRIES-1:0] stash_valid;
-  wire [63:0]        valid_padded;
   integer            i;
 
   // Candidate indices of the key, one per way
@@ -185,9 +185,12 @@ module msl_engine_cuckoo #(
     end
   end
 
-  // Scan pointer copy
+  // Scan pointer copy, with its one-hot stash select
   always @(posedge clk) begin
     scan_index <= scan_index_next;
+    for (i = 0; i < ENTRIES; i = i + 1) begin
+      scan_select[i] <= (scan_index_next == i[5:0]);
+    end
   end
 
   // Stash copy
@@ -204,7 +207,7 @@ module msl_engine_cuckoo #(
     .write_index (write_index[5:0]),
     .write_data  (write_data),
     .write_valid (write_data[62]),
-    .read_index  (scan_index),
+    .read_select (scan_select),
     .read_data   (stash_entry),
     .valid       (stash_valid),
     .free_any    (stash_free_any),
@@ -214,14 +217,12 @@ module msl_engine_cuckoo #(
   // Stash scan, one entry a cycle, first match kept
   // The compare is registered before it is taken, so a match lands two
   // cycles after its index.
-  assign valid_padded = {{(64 - ENTRIES){1'b0}}, stash_valid};
-
   always @(posedge clk) begin
     if (reset) begin
       scan_match <= 1'b0;
       scan_last  <= 6'd0;
     end else begin
-      scan_match <= scan_compare & valid_padded[scan_index] & (stash_entry[61:28] == key_q);
+      scan_match <= scan_compare & (|(stash_valid & scan_select)) & (stash_entry[61:28] == key_q);
       scan_last  <= scan_index;
     end
   end

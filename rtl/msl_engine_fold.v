@@ -40,6 +40,7 @@ module msl_engine_fold #(
   reg          read_way;
   reg          read_bank;
   reg  [4:0]   scan_index;
+  reg  [S-1:0] scan_select;
   reg          scan_valid;
   reg  [3:0]   scan_quarter;
   reg  [4:0]   scan_last;
@@ -58,8 +59,8 @@ module msl_engine_fold #(
   wire [15:0]  candidate_free;
   wire         stash_free_any;
   wire [4:0]   stash_free_index;
+  integer      i;
   wire [S-1:0] stash_valid;
-  wire [31:0]  valid_padded;
   wire         stash_match;
   wire [1:0]   match_slot;
   wire [1:0]   free_slot;
@@ -180,9 +181,12 @@ module msl_engine_fold #(
 
   assign read_entry = read_bank ? read_row[read_way][255:128] : read_row[read_way][127:0];
 
-  // Scan pointer copy
+  // Scan pointer copy, with its one-hot stash select
   always @(posedge clk) begin
     scan_index <= scan_index_next;
+    for (i = 0; i < S; i = i + 1) begin
+      scan_select[i] <= (scan_index_next == i[4:0]);
+    end
   end
 
   // Stash copy
@@ -199,7 +203,7 @@ module msl_engine_fold #(
     .write_index (access_id[4:0]),
     .write_data  (write_data),
     .write_valid (|write_data),
-    .read_index  (scan_index),
+    .read_select (scan_select),
     .read_data   (stash_entry),
     .valid       (stash_valid),
     .free_any    (stash_free_any),
@@ -209,15 +213,13 @@ module msl_engine_fold #(
   // Stash scan, one entry a cycle, first match kept
   // The entry is compared by quarters and the quarters are joined one cycle
   // later, so a match lands two cycles after its index.
-  assign valid_padded = {{(32 - S){1'b0}}, stash_valid};
-
   always @(posedge clk) begin
     if (reset) begin
       scan_valid   <= 1'b0;
       scan_quarter <= 4'd0;
       scan_last    <= 5'd0;
     end else begin
-      scan_valid      <= scan_compare & valid_padded[scan_index];
+      scan_valid      <= scan_compare & (|(stash_valid & scan_select));
       scan_quarter[0] <= (stash_entry[31:0] == address[31:0]);
       scan_quarter[1] <= (stash_entry[63:32] == address[63:32]);
       scan_quarter[2] <= (stash_entry[95:64] == address[95:64]);

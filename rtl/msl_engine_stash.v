@@ -16,7 +16,7 @@ module msl_engine_stash #(
   input  wire [INDEX_WIDTH-1:0] write_index,
   input  wire [WIDTH-1:0]       write_data,
   input  wire                   write_valid,
-  input  wire [INDEX_WIDTH-1:0] read_index,
+  input  wire [ENTRIES-1:0]     read_select,
   output reg  [WIDTH-1:0]       read_data,
   output reg  [ENTRIES-1:0]     valid,
   output reg                    free_any,
@@ -86,12 +86,12 @@ module msl_engine_stash #(
   end
 
   // Read port
+  // The select is one-hot from a register, so the read is a plain AND-OR
+  // tree with no index decode in front of it.
   always @(*) begin
     read_data = {WIDTH{1'b0}};
     for (i = 0; i < ENTRIES; i = i + 1) begin
-      if (read_index == i[INDEX_WIDTH-1:0]) begin
-        read_data = entries[WIDTH*i +: WIDTH];
-      end
+      read_data = read_data | (entries[WIDTH*i +: WIDTH] & {WIDTH{read_select[i]}});
     end
   end
 

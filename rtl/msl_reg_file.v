@@ -51,9 +51,14 @@ module msl_reg_file #(
   localparam [31:0] BLOCK_ID        = 32'h4D534C01;
   localparam [7:0]  SIZE            = S;
 
+  localparam        READS           = 20;
+
   reg  [127:0] window_word;
   reg          refused;
   reg  [31:0]  read_value;
+  reg  [READS-1:0]    read_select;
+  wire [32*READS-1:0] read_sources;
+  integer      i;
   wire         write_access;
   wire         read_access;
   wire [31:0]  write_value;
@@ -186,30 +191,60 @@ module msl_reg_file #(
   assign location_value  = {19'd0, result_location};
   assign win_index_value = {13'd0, window_space, 4'd0, window_entry};
 
+  // Read select
+  // Decoded from the held address in the cycle before the access, so the
+  // read data is an AND-OR of registered selects.
+  always @(posedge clk) begin
+    read_select[0]  <= (access_address == ADDR_ID);
+    read_select[1]  <= (access_address == ADDR_STATUS);
+    read_select[2]  <= (access_address == ADDR_VLAN);
+    read_select[3]  <= (access_address == ADDR_INDEX);
+    read_select[4]  <= (access_address == ADDR_FLAGS);
+    read_select[5]  <= (access_address == ADDR_SOURCE);
+    read_select[6]  <= (access_address == ADDR_SOURCE + 12'd1);
+    read_select[7]  <= (access_address == ADDR_SOURCE + 12'd2);
+    read_select[8]  <= (access_address == ADDR_SOURCE + 12'd3);
+    read_select[9]  <= (access_address == ADDR_GROUP);
+    read_select[10] <= (access_address == ADDR_GROUP + 12'd1);
+    read_select[11] <= (access_address == ADDR_GROUP + 12'd2);
+    read_select[12] <= (access_address == ADDR_GROUP + 12'd3);
+    read_select[13] <= (access_address == ADDR_RESULT);
+    read_select[14] <= (access_address == ADDR_LOCATION);
+    read_select[15] <= (access_address == ADDR_WIN_INDEX);
+    read_select[16] <= (access_address == ADDR_WIN_DATA);
+    read_select[17] <= (access_address == ADDR_WIN_DATA + 12'd1);
+    read_select[18] <= (access_address == ADDR_WIN_DATA + 12'd2);
+    read_select[19] <= (access_address == ADDR_WIN_DATA + 12'd3);
+  end
+
+  assign read_sources = {
+    window_word[127:96],
+    window_word[95:64],
+    window_word[63:32],
+    window_word[31:0],
+    win_index_value,
+    location_value,
+    result_value,
+    arg_group[127:96],
+    arg_group[95:64],
+    arg_group[63:32],
+    arg_group[31:0],
+    arg_source[127:96],
+    arg_source[95:64],
+    arg_source[63:32],
+    arg_source[31:0],
+    {20'd0, arg_flags},
+    {16'd0, arg_index},
+    {20'd0, arg_vlan},
+    status_value,
+    BLOCK_ID
+  };
+
   always @(*) begin
-    case (access_address)
-      ADDR_ID:               read_value = BLOCK_ID;
-      ADDR_STATUS:           read_value = status_value;
-      ADDR_VLAN:             read_value = {20'd0, arg_vlan};
-      ADDR_INDEX:            read_value = {16'd0, arg_index};
-      ADDR_FLAGS:            read_value = {20'd0, arg_flags};
-      ADDR_SOURCE:           read_value = arg_source[31:0];
-      ADDR_SOURCE + 12'd1:   read_value = arg_source[63:32];
-      ADDR_SOURCE + 12'd2:   read_value = arg_source[95:64];
-      ADDR_SOURCE + 12'd3:   read_value = arg_source[127:96];
-      ADDR_GROUP:            read_value = arg_group[31:0];
-      ADDR_GROUP + 12'd1:    read_value = arg_group[63:32];
-      ADDR_GROUP + 12'd2:    read_value = arg_group[95:64];
-      ADDR_GROUP + 12'd3:    read_value = arg_group[127:96];
-      ADDR_RESULT:           read_value = result_value;
-      ADDR_LOCATION:         read_value = location_value;
-      ADDR_WIN_INDEX:        read_value = win_index_value;
-      ADDR_WIN_DATA:         read_value = window_word[31:0];
-      ADDR_WIN_DATA + 12'd1: read_value = window_word[63:32];
-      ADDR_WIN_DATA + 12'd2: read_value = window_word[95:64];
-      ADDR_WIN_DATA + 12'd3: read_value = window_word[127:96];
-      default:               read_value = 32'd0;
-    endcase
+    read_value = 32'd0;
+    for (i = 0; i < READS; i = i + 1) begin
+      read_value = read_value | (read_sources[32*i +: 32] & {32{read_select[i]}});
+    end
   end
 
   // Write accesses answer zero. Not reset: the handshake holds its own copy.

@@ -737,11 +737,13 @@ module msl_tb;
   logic        req_sampled  = 1'b0;
   logic        we_sampled   = 1'b0;
   logic [11:0] addr_sampled = '0;
+  logic        rst_sampled  = 1'b0;
 
   always @(posedge reg_clk) begin
     req_sampled  = reg_req;
     we_sampled   = reg_we;
     addr_sampled = reg_addr;
+    rst_sampled  = reg_rst_n;
   end
 
   function automatic bit reg_quiet(input longint since);
@@ -750,10 +752,12 @@ module msl_tb;
 
   always @(negedge reg_clk) begin
     reg_edge++;
-    if (reg_rst_n !== 1'b1 && !in_reg_reset) begin
+    // G and F are the rises at which the synchronizer samples reg_rst_n, so a
+    // reset that falls in the high phase counts from the next rise.
+    if (rst_sampled !== 1'b1 && !in_reg_reset) begin
       in_reg_reset = 1'b1;
       reg_reset_g  = reg_edge;
-    end else if (reg_rst_n === 1'b1 && in_reg_reset) begin
+    end else if (rst_sampled === 1'b1 && in_reg_reset) begin
       in_reg_reset = 1'b0;
       reg_reset_f  = reg_edge;
     end
@@ -798,7 +802,7 @@ module msl_tb;
           if (transfer_we && reg_rdata != 32'h0)
             fail($sformatf("reg_rdata %08h with the acknowledge of a write", reg_rdata));
           rdata_held = reg_rdata;
-        end else if (in_reg_reset && reg_edge <= reg_reset_g + 1) begin
+        end else if (in_reg_reset && reg_edge <= reg_reset_g + 2) begin
           rdata_held = reg_rdata;
         end else if (reg_rdata !== rdata_held) begin
           fail_once("rdata changed", $sformatf("reg_rdata changed from %08h to %08h without an acknowledge",
