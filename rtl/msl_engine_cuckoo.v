@@ -42,7 +42,7 @@ module msl_engine_cuckoo #(
   reg  [3:0]         read_valid;
   reg  [1:0]         read_bank [0:3];
   reg  [5:0]         scan_index;
-  reg  [ENTRIES-1:0] scan_select;
+  reg  [2*ENTRIES-1:0] scan_select;
   reg                scan_match;
   reg  [5:0]         scan_last;
   reg                found_q;
@@ -185,11 +185,11 @@ module msl_engine_cuckoo #(
     end
   end
 
-  // Scan pointer copy, with its one-hot stash select
+  // Scan pointer copy, with one one-hot stash select for each slice
   always @(posedge clk) begin
     scan_index <= scan_index_next;
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-      scan_select[i] <= (scan_index_next == i[5:0]);
+    for (i = 0; i < 2*ENTRIES; i = i + 1) begin
+      scan_select[i] <= (scan_index_next == i % ENTRIES);
     end
   end
 
@@ -197,7 +197,8 @@ module msl_engine_cuckoo #(
   msl_engine_stash #(
     .ENTRIES     (ENTRIES),
     .WIDTH       (64),
-    .INDEX_WIDTH (6)
+    .INDEX_WIDTH (6),
+    .COPIES      (2)
   ) u_stash (
     .clk         (clk),
     .reset       (reset),
@@ -222,7 +223,7 @@ module msl_engine_cuckoo #(
       scan_match <= 1'b0;
       scan_last  <= 6'd0;
     end else begin
-      scan_match <= scan_compare & (|(stash_valid & scan_select)) & (stash_entry[61:28] == key_q);
+      scan_match <= scan_compare & (|(stash_valid & scan_select[ENTRIES-1:0])) & (stash_entry[61:28] == key_q);
       scan_last  <= scan_index;
     end
   end

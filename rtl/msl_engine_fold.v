@@ -40,7 +40,7 @@ module msl_engine_fold #(
   reg          read_way;
   reg          read_bank;
   reg  [4:0]   scan_index;
-  reg  [S-1:0] scan_select;
+  reg  [4*S-1:0] scan_select;
   reg          scan_valid;
   reg  [3:0]   scan_quarter;
   reg  [4:0]   scan_last;
@@ -181,11 +181,11 @@ module msl_engine_fold #(
 
   assign read_entry = read_bank ? read_row[read_way][255:128] : read_row[read_way][127:0];
 
-  // Scan pointer copy, with its one-hot stash select
+  // Scan pointer copy, with one one-hot stash select for each slice
   always @(posedge clk) begin
     scan_index <= scan_index_next;
-    for (i = 0; i < S; i = i + 1) begin
-      scan_select[i] <= (scan_index_next == i[4:0]);
+    for (i = 0; i < 4*S; i = i + 1) begin
+      scan_select[i] <= (scan_index_next == i % S);
     end
   end
 
@@ -193,7 +193,8 @@ module msl_engine_fold #(
   msl_engine_stash #(
     .ENTRIES     (S),
     .WIDTH       (128),
-    .INDEX_WIDTH (5)
+    .INDEX_WIDTH (5),
+    .COPIES      (4)
   ) u_stash (
     .clk         (clk),
     .reset       (reset),
@@ -219,7 +220,7 @@ module msl_engine_fold #(
       scan_quarter <= 4'd0;
       scan_last    <= 5'd0;
     end else begin
-      scan_valid      <= scan_compare & (|(stash_valid & scan_select));
+      scan_valid      <= scan_compare & (|(stash_valid & scan_select[S-1:0]));
       scan_quarter[0] <= (stash_entry[31:0] == address[31:0]);
       scan_quarter[1] <= (stash_entry[63:32] == address[63:32]);
       scan_quarter[2] <= (stash_entry[95:64] == address[95:64]);

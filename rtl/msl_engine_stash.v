@@ -6,7 +6,8 @@
 module msl_engine_stash #(
   parameter ENTRIES     = 16,
   parameter WIDTH       = 128,
-  parameter INDEX_WIDTH = 5
+  parameter INDEX_WIDTH = 5,
+  parameter COPIES      = 1
 ) (
   input  wire                   clk,
   input  wire                   reset,
@@ -16,7 +17,7 @@ module msl_engine_stash #(
   input  wire [INDEX_WIDTH-1:0] write_index,
   input  wire [WIDTH-1:0]       write_data,
   input  wire                   write_valid,
-  input  wire [ENTRIES-1:0]     read_select,
+  input  wire [COPIES*ENTRIES-1:0] read_select,
   output reg  [WIDTH-1:0]       read_data,
   output reg  [ENTRIES-1:0]     valid,
   output reg                    free_any,
@@ -86,12 +87,20 @@ module msl_engine_stash #(
   end
 
   // Read port
-  // The select is one-hot from a register, so the read is a plain AND-OR
-  // tree with no index decode in front of it.
+  // The select is one-hot from registers, so the read is a plain AND-OR
+  // tree with no index decode in front of it. Each copy of the select
+  // serves one slice of the word, to keep its fan-out low.
+  localparam SLICE = WIDTH / COPIES;
+
+  integer c;
+
   always @(*) begin
     read_data = {WIDTH{1'b0}};
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-      read_data = read_data | (entries[WIDTH*i +: WIDTH] & {WIDTH{read_select[i]}});
+    for (c = 0; c < COPIES; c = c + 1) begin
+      for (i = 0; i < ENTRIES; i = i + 1) begin
+        read_data[SLICE*c +: SLICE] = read_data[SLICE*c +: SLICE] |
+          (entries[WIDTH*i + SLICE*c +: SLICE] & {SLICE{read_select[ENTRIES*c + i]}});
+      end
     end
   end
 
