@@ -11,6 +11,7 @@ SIM_TOOL         := poppy
 EQUIV_TOOL       := eqcheck
 
 SYNTH_SCRIPT     := tools/synth.tcl
+PNR_HOOKS        := tools/pnr_hooks.tcl
 SYNTH_EFFORT     ?= medium
 
 # Tool versions, hashed into every stage stamp
