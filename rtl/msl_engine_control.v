@@ -142,6 +142,8 @@ module msl_engine_control #(
   localparam [4:0] SEND         = 5'd27;
   localparam [4:0] HOLD         = 5'd28;
   localparam [4:0] FINISH       = 5'd29;
+  localparam [4:0] FOLD_WAIT    = 5'd30;
+  localparam [4:0] KEY_WAIT     = 5'd31;
 
   // Operations
   localparam [1:0] INSERT = 2'd0;
@@ -414,7 +416,7 @@ module msl_engine_control #(
 
         // Fold lookup of source and group
         // The row hashes take two cycles from the copy, and stash matches
-        // land two cycles after their index.
+        // land three cycles after their index.
         FOLD_HASH: begin
           if (source_zero | group_zero) begin
             code  <= CODE_ZERO;
@@ -428,8 +430,11 @@ module msl_engine_control #(
         end
         FOLD_SCAN: begin
           if (scan_index == S - 1) begin
-            state <= FOLD_SETTLE;
+            state <= FOLD_WAIT;
           end
+        end
+        FOLD_WAIT: begin
+          state <= FOLD_SETTLE;
         end
         FOLD_SETTLE: begin
           state <= FOLD_LATE;
@@ -465,8 +470,11 @@ module msl_engine_control #(
         end
         KEY_SCAN: begin
           if (scan_index == 2 * S - 1) begin
-            state <= KEY_SETTLE;
+            state <= KEY_WAIT;
           end
+        end
+        KEY_WAIT: begin
+          state <= KEY_SETTLE;
         end
         KEY_SETTLE: begin
           state <= KEY_LATE;

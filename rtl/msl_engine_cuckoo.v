@@ -43,6 +43,8 @@ module msl_engine_cuckoo #(
   reg  [1:0]         read_bank [0:3];
   reg  [5:0]         scan_index;
   reg  [2*ENTRIES-1:0] scan_select;
+  reg                scan_taken;
+  reg  [5:0]         scan_taken_index;
   reg                scan_match;
   reg  [5:0]         scan_last;
   reg                found_q;
@@ -216,15 +218,19 @@ module msl_engine_cuckoo #(
   );
 
   // Stash scan, one entry a cycle, first match kept
-  // The compare is registered before it is taken, so a match lands two
-  // cycles after its index.
+  // The entry is read into a register and the compare is registered before
+  // it is taken, so a match lands three cycles after its index.
   always @(posedge clk) begin
     if (reset) begin
-      scan_match <= 1'b0;
-      scan_last  <= 6'd0;
+      scan_taken       <= 1'b0;
+      scan_taken_index <= 6'd0;
+      scan_match       <= 1'b0;
+      scan_last        <= 6'd0;
     end else begin
-      scan_match <= scan_compare & (|(stash_valid & scan_select[ENTRIES-1:0])) & (stash_entry[61:28] == key_q);
-      scan_last  <= scan_index;
+      scan_taken       <= scan_compare & (|(stash_valid & scan_select[ENTRIES-1:0]));
+      scan_taken_index <= scan_index;
+      scan_match       <= scan_taken & (stash_entry[61:28] == key_q);
+      scan_last        <= scan_taken_index;
     end
   end
 

@@ -41,6 +41,8 @@ module msl_engine_fold #(
   reg          read_bank;
   reg  [4:0]   scan_index;
   reg  [4*S-1:0] scan_select;
+  reg          scan_taken;
+  reg  [4:0]   scan_taken_index;
   reg          scan_valid;
   reg  [3:0]   scan_quarter;
   reg  [4:0]   scan_last;
@@ -212,20 +214,25 @@ module msl_engine_fold #(
   );
 
   // Stash scan, one entry a cycle, first match kept
-  // The entry is compared by quarters and the quarters are joined one cycle
-  // later, so a match lands two cycles after its index.
+  // The entry is read into a register, compared by quarters, and the
+  // quarters are joined one cycle later, so a match lands three cycles after
+  // its index.
   always @(posedge clk) begin
     if (reset) begin
-      scan_valid   <= 1'b0;
-      scan_quarter <= 4'd0;
-      scan_last    <= 5'd0;
+      scan_taken       <= 1'b0;
+      scan_taken_index <= 5'd0;
+      scan_valid       <= 1'b0;
+      scan_quarter     <= 4'd0;
+      scan_last        <= 5'd0;
     end else begin
-      scan_valid      <= scan_compare & (|(stash_valid & scan_select[S-1:0]));
-      scan_quarter[0] <= (stash_entry[31:0] == address[31:0]);
-      scan_quarter[1] <= (stash_entry[63:32] == address[63:32]);
-      scan_quarter[2] <= (stash_entry[95:64] == address[95:64]);
-      scan_quarter[3] <= (stash_entry[127:96] == address[127:96]);
-      scan_last       <= scan_index;
+      scan_taken       <= scan_compare & (|(stash_valid & scan_select[S-1:0]));
+      scan_taken_index <= scan_index;
+      scan_valid       <= scan_taken;
+      scan_quarter[0]  <= (stash_entry[31:0] == address[31:0]);
+      scan_quarter[1]  <= (stash_entry[63:32] == address[63:32]);
+      scan_quarter[2]  <= (stash_entry[95:64] == address[95:64]);
+      scan_quarter[3]  <= (stash_entry[127:96] == address[127:96]);
+      scan_last        <= scan_taken_index;
     end
   end
 

@@ -89,31 +89,58 @@ module msl_engine_stash #(
   // Read port
   // The select is one-hot from registers, so the read is a plain AND-OR
   // tree with no index decode in front of it. Each copy of the select
-  // serves one slice of the word, to keep its fan-out low.
+  // serves one slice of the word, to keep its fan-out low. The word is
+  // registered, so it is read one cycle after its select.
   localparam SLICE = WIDTH / COPIES;
 
-  integer c;
+  reg [WIDTH-1:0] selected;
+  integer         c;
 
   always @(*) begin
-    read_data = {WIDTH{1'b0}};
+    selected = {WIDTH{1'b0}};
     for (c = 0; c < COPIES; c = c + 1) begin
       for (i = 0; i < ENTRIES; i = i + 1) begin
-        read_data[SLICE*c +: SLICE] = read_data[SLICE*c +: SLICE] |
+        selected[SLICE*c +: SLICE] = selected[SLICE*c +: SLICE] |
           (entries[WIDTH*i + SLICE*c +: SLICE] & {SLICE{read_select[ENTRIES*c + i]}});
       end
     end
   end
 
+  always @(posedge clk) begin
+    read_data <= selected;
+  end
+
   // Lowest free entry
-  // Registered one cycle behind the valid flags. A command reads it long
+  // Found in groups of eight and then over the groups, each step registered,
+  // so it is two cycles behind the valid flags. A command reads it long
   // after the last stash write of the one before.
+  localparam GROUPS = (ENTRIES + 7) / 8;
+
+  reg [GROUPS-1:0] group_free;
+  reg [2:0]        group_lowest [0:GROUPS-1];
+  integer          g;
+  integer          k;
+
+  always @(posedge clk) begin
+    for (g = 0; g < GROUPS; g = g + 1) begin
+      group_free[g]   <= 1'b0;
+      group_lowest[g] <= 3'd0;
+      for (k = 7; k >= 0; k = k - 1) begin
+        if ((8 * g + k < ENTRIES) && ~valid[(8 * g + k) % ENTRIES]) begin
+          group_free[g]   <= 1'b1;
+          group_lowest[g] <= k[2:0];
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     free_any   <= 1'b0;
     free_index <= {INDEX_WIDTH{1'b0}};
-    for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
-      if (~valid[i]) begin
+    for (g = GROUPS - 1; g >= 0; g = g - 1) begin
+      if (group_free[g]) begin
         free_any   <= 1'b1;
-        free_index <= i[INDEX_WIDTH-1:0];
+        free_index <= 8 * g + group_lowest[g];
       end
     end
   end
