@@ -186,12 +186,33 @@ BENCH_CHECKS ?= lock,design,bench
 $(addprefix early-placed-,$(BLOCKS)): early-placed-%: $(BUILD)/%/3_place.def
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/signoff/$*.early-placed
 
-# Steps in order; every step runs, and the run fails if any step failed
-# The top's layout stages are left out until its flow runs from the lane's
-# views without a lane route (signoff/pending, ci:top_flow).
-CI_STEPS ?= model-test lint synth bench-msl_lane bench-msl_top early-msl_lane early-msl_top \
+# Layout checks of each routed level by the sign-off command: unconstrained
+# endpoints, constraints that match nothing, macros, supplies, routing and
+# opens, and slack that signoff/pending does not list
+LAYOUT_CHECKS ?= constrained,exceptions,sdc,macros,grid,routing,slack
+.PHONY: $(addprefix layout-checks-,$(BLOCKS))
+$(addprefix layout-checks-,$(BLOCKS)): layout-checks-%: $(BUILD)/%/6_final.gds
+	signoff run signoff/$*.toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/$*.layout
+
+# The last netlist of each level's flow against the RTL
+.PHONY: $(addprefix equiv-final-,$(BLOCKS))
+$(addprefix equiv-final-,$(BLOCKS)): equiv-final-%: $(BUILD)/%/6_final.odb
+	$(MAKE) --no-print-directory equiv-$* $*_NETLIST=$(BUILD)/$*/6_final.v
+
+# Steps in order; every step runs, and the run fails if any step failed.
+# Coverage and mutants join the bench from RTL freeze on.
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_STEPS ?= model-test lint synth \
+            ci-bench-msl_lane ci-bench-msl_top early-msl_lane early-msl_top \
             place-msl_lane early-placed-msl_lane check-floorplan-msl_lane check-floorplan-refuses \
-            scan-msl_lane scan-refuses
+            scan-msl_lane scan-refuses \
+            gds-msl_lane views-msl_lane layout-checks-msl_lane equiv-final-msl_lane \
+            place-msl_top early-placed-msl_top check-floorplan-msl_top \
+            gds-msl_top layout-checks-msl_top equiv-final-msl_top
+
+.PHONY: $(addprefix ci-bench-,$(BLOCKS))
+$(addprefix ci-bench-,$(BLOCKS)): ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) --out $(BUILD)/signoff/$*.ci-bench
 
 .PHONY: ci
 ci:

@@ -7,7 +7,7 @@
 # tools/tools.mk does not name.
 OPENROAD ?= openroad
 
-FLOW_LIB     := $(wildcard flow/lib/*.tcl)
+FLOW_LIB     := $(wildcard flow/lib/*.tcl) $(PNR_HOOKS)
 FLOW_STAGES  := floorplan place cts route finish
 
 # Stage outputs, inputs and scripts
@@ -29,12 +29,13 @@ input_route  := 4_cts
 input_finish := 5_route
 
 # The top places the lane's abstract.
-msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib
+msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib \
+                 $(BUILD)/msl_lane/views/msl_lane_SS.insertion
 
 # $(call run_stage,block,script,log,settings): one session of the layout tool
 run_stage = \
   mkdir -p $(BUILD)/$(1)/logs && \
-  $(4) FLOW_HOME=$(FLOW_HOME) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
+  $(4) FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(abspath $(PNR_HOOKS)) BLOCK_BUILD=$(BUILD)/$(1) NETLIST=$(SYNTH_DIR)/$(1)/1_synth.v SDC_FILE=constraints/$(1).func.sdc \
   $(PNR_TOOL) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 
@@ -124,7 +125,7 @@ $(BUILD)/msl_lane/views/msl_lane.stamp: FORCE $(BUILD)/msl_lane/$(LANE_VIEW_SOUR
 # corner's clock-to-output.
 LANE_VIEW_CORNERS := SS TT FF
 
-$(BUILD)/msl_lane/views/msl_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(BUILD)/msl_lane/views/msl_lane_$(corner).lib) &: \
+$(BUILD)/msl_lane/views/msl_lane.lef $(foreach corner,$(LANE_VIEW_CORNERS),$(BUILD)/msl_lane/views/msl_lane_$(corner).lib $(BUILD)/msl_lane/views/msl_lane_$(corner).insertion) &: \
     $(BUILD)/msl_lane/views/msl_lane.stamp
 	@echo "views of msl_lane from $(LANE_VIEW_SOURCE)"
 	@mkdir -p $(@D)

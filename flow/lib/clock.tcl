@@ -128,14 +128,27 @@ proc clock_arrival {pin_name} {
   return [expr {($early + $late) / 2}]
 }
 
+# Offset of a macro's clock: the first key of the dict that matches its
+# instance name as a pattern, or else its master's name
+proc macro_offset {offsets inst} {
+  dict for {key offset} $offsets {
+    if {[string match $key [$inst getName]] || $key == [[$inst getMaster] getName]} { return $offset }
+  }
+  utl::error FLW 306 "No clock offset for [$inst getName]."
+}
+
 # Each macro is clocked at a set time against the mean arrival at the
-# registers (offsets in ps by macro master, below 0 for earlier). Its buffer
+# registers (offsets in ps by instance pattern or macro master, below 0 for
+# earlier). Its buffer
 # stands at the driver of the ungated tree net that comes closest to that
 # time once the buffer and the wire to the macro are added, so that the net
 # takes one buffer input and no long wire, and the registers below it keep
 # their arrival. The wire's delay per micron is measured after a first
 # choice, and the macros are hung again with it, then with each macro's own.
-proc attach_sram_clocks_at {detached master_name offsets {rounds 4}} {
+# The estimate prices clock wire well above its routed delay, so a long wire
+# to a far tap comes out early once routed: the distance weight (ps per um)
+# keeps taps near where the aim allows.
+proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_weight 0.1} {pad_buffer ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set dbu [$block getDbUnitsPerMicron]
@@ -183,7 +196,7 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4}} {
     dict for {name port} $detached {
       set inst [$block findInst $name]
       set pin [$inst findITerm clk]
-      set target [expr {$mean + [dict get $offsets [[$inst getMaster] getName]]}]
+      set target [expr {$mean + [macro_offset $offsets $inst]}]
       lassign [$pin getAvgXY] found x y
       set best ""
       dict for {tap entry} $taps {
@@ -196,7 +209,7 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4}} {
         set load [expr {[dict exists $used [$feed getName]] ? [dict get $used [$feed getName]] : 0}]
         set slope [expr {[dict exists $own_delay $name] ? [dict get $own_delay $name] : $wire_delay}]
         set expected [expr {$arrival + $buffer_delay + $slope * $distance}]
-        set cost [expr {abs($expected - $target) + 0.1 * $distance + 10.0 * $load}]
+        set cost [expr {abs($expected - $target) + $distance_weight * $distance + 10.0 * $load}]
         if {$best == "" || $cost < $lowest} {
           set best $buffer
           set lowest $cost
@@ -249,5 +262,192 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4}} {
       odb::dbNet_destroy $output
     }
   }
+  # Aims later than any tap allows are met with delay buffers at the pin.
+  if {$pad_buffer != ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name port} $detached {
+      set inst [$block findInst $name]
+      set target [expr {$mean + [macro_offset $offsets $inst]}]
+      lassign [[$inst findITerm clk] getAvgXY] found x y
+      set step 0
+      while {$step < 10 && [clock_arrival $name/clk] < $target - 10.0} {
+        insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $name/clk] \
+          -location [list [expr {double($x) / $dbu - 2.0 - 1.5 * $step}] [expr {double($y) / $dbu}]] \
+          -buffer_name sram_clock_delay -net_name sram_clock_delay
+        estimate_parasitics -placement
+        incr step
+      }
+      if {$step} {
+        utl::info FLW 307 [format "%s clocked at %+.0f ps after %d delay buffers." $name \
+          [expr {[clock_arrival $name/clk] - $mean}] $step]
+      }
+    }
+  }
   utl::info FLW 303 [format "Hung %d SRAM clock pins on the register tree, mean register arrival %.0f ps." $count $mean]
+}
+
+# -----------------------------------------------------------------------------
+# Clock gates moved up the tree
+# -----------------------------------------------------------------------------
+
+# Registers below a clock gate come out later than the free ones by the
+# gate's delay and its own subtree, 40 to 60 ps on these trees, which costs
+# setup on every path that they launch and hold on every path into them.
+# Each gate whose registers are late is fed from a tree buffer higher up,
+# through a buffer of its own placed at that tree buffer, so that its
+# registers meet the mean arrival of the free ones. Rounds measure the wire
+# delay to each gate and pick its tap again.
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match INV* $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $name] || [string match DFF* $name]} {
+        lappend sinks [$inst getName]/CLK
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival == ""} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Tree buffers left with no load once a gate has moved
+proc remove_unloaded_buffers {net} {
+  while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || $driver == "" || ![string match BUF* [[$driver getMaster] getName]]} { return }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc advance_clock_gates {port buffer_name {threshold 8.0} {rounds 3}} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set dbu    [$block getDbUnitsPerMicron]
+
+  # Free registers and gates on the tree of the port
+  set free {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      if {[clock_port_of $inst] == $port} { lappend gates $inst }
+    } elseif {[string match SDF* $name]} {
+      set driver ""
+      foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver != "" && [string match BUF* [[$driver getMaster] getName]] && [ungated_root $driver] == $port} {
+        lappend free [$inst getName]/CLK
+      }
+    }
+  }
+  set mean [mean_arrival $free]
+  if {$mean == ""} { utl::error FLW 320 "No free register on the tree of $port." }
+
+  # Taps: every buffer of the free tree, with its output arrival
+  set taps {}
+  dict for {leaf entry} [ungated_leaves] {
+    lassign $entry buffer root
+    if {$root != $port} { continue }
+    while {$buffer != "" && ![dict exists $taps [$buffer getName]]} {
+      dict set taps [$buffer getName] [list $buffer [clock_arrival [$buffer getName]/Y]]
+      set net [[$buffer findITerm A] getNet]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+    }
+  }
+
+  # Late gates and their aims at the gate's clock pin
+  set late {}
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    if {[llength $sinks] == 0} { continue }
+    set lateness [expr {[mean_arrival $sinks] - $mean}]
+    if {$lateness < $threshold} { continue }
+    set pin [$gate getName]/CLK
+    dict set late [$gate getName] [list [expr {[clock_arrival $pin] - $lateness}] $sinks $lateness]
+  }
+
+  set wire_delay 0.8
+  set buffer_delay 22.0
+  set moved 0
+  dict for {name entry} $late {
+    lassign $entry aim sinks lateness
+    set gate [$block findInst $name]
+    set pin  [$gate findITerm CLK]
+    lassign [$pin getAvgXY] found x y
+    set old_net [$pin getNet]
+    set best {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set choice ""
+      dict for {tap tap_entry} $taps {
+        lassign $tap_entry buffer arrival
+        if {$arrival == ""} { continue }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {double(abs($bx - $x) + abs($by - $y)) / $dbu}]
+        set expected [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+        set cost [expr {abs($expected - $aim) + 0.05 * $distance}]
+        if {$choice == "" || $cost < $lowest} {
+          set choice $buffer
+          set lowest $cost
+          set choice_arrival $arrival
+          set choice_distance $distance
+        }
+      }
+      set feed [odb::dbInst_create $block $master "gate_clock_buffer_$moved"]
+      set output [odb::dbNet_create $block "gate_clock_$moved"]
+      [$feed findITerm A] connect [[$choice findITerm Y] getNet]
+      [$feed findITerm Y] connect $output
+      $pin connect $output
+      $feed setLocation {*}[$choice getLocation]
+      $feed setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set actual [clock_arrival $name/CLK]
+      set error [expr {abs($actual - $aim)}]
+      if {$best == {} || $error < [lindex $best 1]} { set best [list [$choice getName] $error] }
+      if {$choice_distance > 10} {
+        set wire_delay [expr {max(0.1, ($actual - $choice_arrival - $buffer_delay) / $choice_distance)}]
+      }
+      if {$round == $rounds || $error < 4.0} { break }
+      $pin connect $old_net
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $output
+    }
+    utl::info FLW 321 [format "%s: registers %.0f ps late, gate now clocked at %.0f ps against an aim of %.0f ps." \
+      $name $lateness [clock_arrival $name/CLK] $aim]
+    remove_unloaded_buffers $old_net
+    incr moved
+  }
+  utl::info FLW 322 [format "Moved %d of %d clock gates up the tree of %s, free registers at %.1f ps." \
+    $moved [llength $gates] $port $mean]
 }

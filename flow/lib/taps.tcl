@@ -45,3 +45,28 @@ proc add_missing_taps {master spacing} {
   utl::info FLW 30 "Added $added taps in row pieces without one."
   return $added
 }
+
+# Every port but those named gets a buffer of its own between it and any
+# logic, since repair leaves a port that meets timing wired straight to a
+# gate. Inputs are buffered after the port, outputs before it.
+proc buffer_bare_ports {skip buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getName] in $skip || [$bterm getSigType] in {POWER GROUND}} { continue }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} { continue }
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                       [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    insert_buffer -buffer_cell $buffer_name -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer -net_name port_buffer
+    incr added
+  }
+  utl::info FLW 120 "Buffered $added ports that met logic directly."
+}

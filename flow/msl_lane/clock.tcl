@@ -14,12 +14,14 @@ set sram_clocks [detach_sram_clocks [list $fold_master $cuckoo_master]]
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
 
-# SRAM clock pins onto the register tree: fold macros with the registers,
-# cuckoo macros 60 ps ahead, which R6 gains from the short R5
+# Clock gates whose registers come out late are fed from higher up the
+# tree. SRAM clock pins then go onto the register tree: fold macros with the
+# registers, cuckoo macros 60 ps ahead, which R6 gains from the short R5.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+advance_clock_gates clk BUFx12f_ASAP7_75t_L
 attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L {fakeram_256x128 0 fakeram_256x64 -60}
 detailed_placement
 
@@ -31,8 +33,8 @@ estimate_parasitics -placement
 
 # Timing repair, setup at SS, hold at FF
 repair_timing -setup
-repair_timing -hold -hold_margin 20
-repair_design -case_ports
+repair_timing -hold -hold_margin 10
+repair_design_all -slew_margin 20
 detailed_placement
 check_placement -verbose
 

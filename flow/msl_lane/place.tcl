@@ -20,9 +20,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 stitch_scan_chains $scan_chains $first_stage_name $report_dir/scan_chains.rpt
 
 # Repair and legalization. scan_en is held by case analysis in both modes,
-# and its net would keep all its loads without -case_ports.
+# and its net would keep all its loads without a repair that takes such ports.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all -slew_margin 20
+buffer_bare_ports {clk} BUFx4f_ASAP7_75t_L
 detailed_placement
 optimize_mirroring
 check_placement -verbose

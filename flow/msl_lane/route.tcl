@@ -14,10 +14,17 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair on routed estimates, then route the changes again
-repair_design -case_ports
+# Repair on routed estimates, then route the changes again. Under case
+# analysis scan_en's tree carries no transition, so its slews are repaired
+# first with the enable free.
+unset_case_analysis [get_ports scan_en]
+repair_design_all -slew_margin 25
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design_all -slew_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
@@ -27,8 +34,7 @@ save_stage 5_1_grt
 
 # Detailed route, then repair on extracted wires with routing of each round
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
-repair_routed_timing -hold_margin 8 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -design_args -case_ports -route_args [list -output_drc $report_dir/5_route_drc.rpt]
+repair_on_extracted_routes 8 $platform_dir/rcx_patterns.rules $report_dir/5_route_drc.rpt {-slew_margin 40}
 save_stage 5_route
 
 # Timing on extracted wires; the database is saved first, since extraction

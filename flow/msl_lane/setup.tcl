@@ -12,6 +12,7 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/taps.tcl
 source $flow_dir/lib/clock.tcl
+source [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : "$repo_dir/tools/pnr_hooks.tcl"}]
 
 set_thread_count 8
 
@@ -37,11 +38,11 @@ set target_utilization 0.63
 set core_margin        0.54
 set core_rows          678
 set macro_halo         2.0
-set channel_width      20.0
+set channel_width      14.0
 set macro_gap          0.48
 set south_margin_rows  28
 set strip_shares       {west 0.45 middle 0.40 east 0.15}
-set strip_minimum      {west 20.0 middle 16.0 east 14.0}
+set strip_minimum      {west 18.0 middle 14.0 east 12.0}
 set cuckoo_channel_density 0.55
 
 # Layers

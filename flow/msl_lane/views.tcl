@@ -41,3 +41,21 @@ if {$corner == "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$block_name.lef
 }
 write_timing_model -library_name ${block_name}_$corner $view_dir/${block_name}_$corner.lib
+
+# Mean clock arrival at the registers from the clock pin, which the top
+# aims its lane clock pins with; the model's shortest and longest tree
+# paths include the SRAMs, which are clocked early on purpose.
+if {$built} {
+  set sum 0.0
+  set registers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival == ""} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr registers
+  }
+  set channel [open $view_dir/${block_name}_$corner.insertion w]
+  puts $channel [format "%.1f" [expr {$sum / $registers}]]
+  close $channel
+}

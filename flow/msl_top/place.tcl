@@ -83,7 +83,8 @@ foreach pin [[lindex $lanes 0] getITerms] {
     if {$place == {}} { utl::error FLW 221 "No room for the repeater of $name above u_lane$index." }
 
     set repeater [odb::dbInst_create $block $repeater_master "write_repeater_${index}_[$net getId]"]
-    set output [odb::dbNet_create $block "write_repeater_${index}_[$net getId]"]
+    # Net names differ from instance names, which SPEF readers would confuse.
+    set output [odb::dbNet_create $block "write_bus_${index}_[$net getId]"]
     [$repeater findITerm A] connect $net
     [$repeater findITerm Y] connect $output
     # This lane and every later one move onto the repeater's output.
@@ -146,7 +147,7 @@ utl::info FLW 222 "Fixed $anchored bus registers and drivers above lane 0."
 # Repairs would buffer these long segments in the strips, far off their way;
 # each segment crosses one lane on M7 and needs no more than its repeater.
 set_dont_touch [get_cells write_repeater_*]
-set_dont_touch [get_nets write_repeater_*]
+set_dont_touch [get_nets write_bus_*]
 
 # -----------------------------------------------------------------------------
 # Slot marker fan-out
@@ -176,7 +177,7 @@ foreach lane $lanes {
   if {$place == {}} { utl::error FLW 223 "No room for the slot repeater of [$lane getName]." }
   set name "slot_repeater_[string index [$lane getName] end]"
   set repeater [odb::dbInst_create $block $repeater_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "slot_fanout_[string index [$lane getName] end]"]
   [$repeater findITerm A] connect $slot_net
   [$repeater findITerm Y] connect $output
   $load disconnect
@@ -187,7 +188,7 @@ foreach lane $lanes {
   $repeater setPlacementStatus FIRM
 }
 set_dont_touch [get_cells slot_repeater_*]
-set_dont_touch [get_nets slot_repeater_*]
+set_dont_touch [get_nets slot_fanout_*]
 
 # Port buffers, placed in the edge strips
 buffer_ports -inputs -outputs

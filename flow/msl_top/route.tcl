@@ -14,9 +14,18 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# Lane clock pins back onto their aim with routed trunks
+set trunks [get_cells *_clock_trunk*]
+unset_dont_touch $trunks
+align_lane_clocks $lane_names [lane_insertion $lane_views SS] clk BUFx4f_ASAP7_75t_L
+set_dont_touch $trunks
+detailed_placement
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
 # Repair on routed estimates, then route the changes again
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
@@ -24,8 +33,9 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 save_stage 5_1_grt
 
-# Detailed route
+# Detailed route, then repair on extracted wires with routing of each round
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+repair_on_extracted_routes 8 $platform_dir/rcx_patterns.rules $report_dir/5_route_drc.rpt {-slew_margin 20}
 save_stage 5_route
 
 # Timing on extracted wires; the database is saved first, since extraction

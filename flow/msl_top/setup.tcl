@@ -12,6 +12,8 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/taps.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/lane_clocks.tcl
+source [expr {[info exists ::env(PNR_HOOKS)] ? $::env(PNR_HOOKS) : "$repo_dir/tools/pnr_hooks.tcl"}]
 
 set_thread_count 6
 
