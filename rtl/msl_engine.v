@@ -58,6 +58,8 @@ module msl_engine #(
   wire         scan_start;
   wire         fold_scan_compare;
   wire [5:0]   scan_index_next;
+  wire         scan_shift;
+  wire         window_load;
   wire [1:0]   fold_access_read;
   wire [1:0]   fold_access_write;
   wire [1:0]   fold_stash_write;
@@ -142,6 +144,7 @@ module msl_engine #(
   wire         cuckoo_zero;
   wire [63:0]  cuckoo_data;
   wire [62:0]  key_word;
+  reg  [63:0]  key_entry;
   wire         send;
   wire         write_idle;
 
@@ -195,6 +198,8 @@ module msl_engine #(
     .scan_start          (scan_start),
     .fold_scan_compare   (fold_scan_compare),
     .scan_index_next     (scan_index_next),
+    .scan_shift          (scan_shift),
+    .window_load         (window_load),
     .fold_access_read    (fold_access_read),
     .fold_access_write   (fold_access_write),
     .fold_stash_write    (fold_stash_write),
@@ -279,6 +284,9 @@ module msl_engine #(
     .scan_start      (scan_start),
     .scan_compare    (fold_scan_compare),
     .scan_index_next (scan_index_next[4:0]),
+    .scan_shift      (scan_shift),
+    .window_load     (window_load),
+    .window_entry    (window_entry[4:0]),
     .access_read     (fold_access_read[0]),
     .access_write    (fold_access_write[0]),
     .access_id       (fold_access_id),
@@ -307,6 +315,9 @@ module msl_engine #(
     .scan_start      (scan_start),
     .scan_compare    (fold_scan_compare),
     .scan_index_next (scan_index_next[4:0]),
+    .scan_shift      (scan_shift),
+    .window_load     (window_load),
+    .window_entry    (window_entry[4:0]),
     .access_read     (fold_access_read[1]),
     .access_write    (fold_access_write[1]),
     .access_id       (fold_access_id),
@@ -356,6 +367,9 @@ module msl_engine #(
     .scan_start        (scan_start),
     .scan_compare      (cuckoo_scan_compare),
     .scan_index_next   (scan_index_next),
+    .scan_shift        (scan_shift),
+    .window_load       (window_load),
+    .window_entry      (window_entry[5:0]),
     .stash_found       (stash_found),
     .stash_found_index (stash_found_index),
     .stash_free_any    (stash_free_any),
@@ -412,7 +426,13 @@ module msl_engine #(
   // Every cuckoo word carries even parity over all 64 bits.
   assign fold_data   = fold_zero ? 128'd0 : (fold_table ? group : source);
   assign key_word    = {1'b1, vlan, source_id, group_id, index, flags};
-  assign cuckoo_data = cuckoo_from_probe ? probe_word : (cuckoo_zero ? 64'd0 : {^key_word, key_word});
+  assign cuckoo_data = cuckoo_from_probe ? probe_word : (cuckoo_zero ? 64'd0 : key_entry);
+
+  // The key's word with its parity is registered. Its IDs are settled at
+  // the fold decision, many cycles before the key's write is formed.
+  always @(posedge clk) begin
+    key_entry <= {^key_word, key_word};
+  end
 
   msl_engine_write u_write (
     .clk             (clk),

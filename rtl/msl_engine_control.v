@@ -32,6 +32,8 @@ module msl_engine_control #(
   output wire        scan_start,
   output wire        fold_scan_compare,
   output reg  [5:0]  scan_index_next,
+  output wire        scan_shift,
+  output wire        window_load,
   output wire [1:0]  fold_access_read,
   output wire [1:0]  fold_access_write,
   output wire [1:0]  fold_stash_write,
@@ -211,6 +213,8 @@ module msl_engine_control #(
   // Fold lookup and stash scans
   assign fold_lookup         = (state == FOLD_LOOKUP);
   assign scan_start          = (state == FOLD_LOOKUP) | (state == KEY_LOOKUP);
+  assign scan_shift          = (state == FOLD_SCAN) | (state == KEY_SCAN);
+  assign window_load         = window_start;
   assign fold_scan_compare   = (state == FOLD_SCAN);
   assign cuckoo_scan_compare = (state == KEY_SCAN);
   assign probe_key           = (state == KEY_LOOKUP);

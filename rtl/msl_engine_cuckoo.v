@@ -23,6 +23,9 @@ module msl_engine_cuckoo #(
   input  wire         scan_start,
   input  wire         scan_compare,
   input  wire [5:0]   scan_index_next,
+  input  wire         scan_shift,
+  input  wire         window_load,
+  input  wire [5:0]   window_entry,
   output wire         stash_found,
   output wire [5:0]   stash_found_index,
   output wire         stash_free_any,
@@ -43,6 +46,7 @@ module msl_engine_cuckoo #(
   reg  [1:0]         read_bank [0:3];
   reg  [5:0]         scan_index;
   reg  [2*ENTRIES-1:0] scan_select;
+  reg  [2*ENTRIES-1:0] window_select;
   reg                scan_taken;
   reg  [5:0]         scan_taken_index;
   reg                scan_match;
@@ -187,11 +191,25 @@ module msl_engine_cuckoo #(
     end
   end
 
-  // Scan pointer copy, with one one-hot stash select for each slice
+  // Scan pointer copy, with one one-hot stash select for each slice. The
+  // select is loaded for a window fetch or a scan start and shifted along
+  // the scan, so the state decode meets no index decode on its way.
+  localparam [2*ENTRIES-1:0] FIRST = {2{{(ENTRIES-1){1'b0}}, 1'b1}};
+
+  always @(*) begin
+    for (i = 0; i < 2*ENTRIES; i = i + 1) begin
+      window_select[i] = (window_entry == i % ENTRIES);
+    end
+  end
+
   always @(posedge clk) begin
     scan_index <= scan_index_next;
-    for (i = 0; i < 2*ENTRIES; i = i + 1) begin
-      scan_select[i] <= (scan_index_next == i % ENTRIES);
+    if (window_load) begin
+      scan_select <= window_select;
+    end else if (scan_start) begin
+      scan_select <= FIRST;
+    end else if (scan_shift) begin
+      scan_select <= (scan_select << 1) & ~FIRST;
     end
   end
 

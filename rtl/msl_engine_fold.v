@@ -17,6 +17,9 @@ module msl_engine_fold #(
   input  wire         scan_start,
   input  wire         scan_compare,
   input  wire [4:0]   scan_index_next,
+  input  wire         scan_shift,
+  input  wire         window_load,
+  input  wire [4:0]   window_entry,
   input  wire         access_read,
   input  wire         access_write,
   input  wire [9:0]   access_id,
@@ -41,6 +44,7 @@ module msl_engine_fold #(
   reg          read_bank;
   reg  [4:0]   scan_index;
   reg  [4*S-1:0] scan_select;
+  reg  [4*S-1:0] window_select;
   reg          scan_taken;
   reg  [4:0]   scan_taken_index;
   reg          scan_valid;
@@ -183,11 +187,25 @@ module msl_engine_fold #(
 
   assign read_entry = read_bank ? read_row[read_way][255:128] : read_row[read_way][127:0];
 
-  // Scan pointer copy, with one one-hot stash select for each slice
+  // Scan pointer copy, with one one-hot stash select for each slice. The
+  // select is loaded for a window fetch or a scan start and shifted along
+  // the scan, so the state decode meets no index decode on its way.
+  localparam [4*S-1:0] FIRST = {4{{(S-1){1'b0}}, 1'b1}};
+
+  always @(*) begin
+    for (i = 0; i < 4*S; i = i + 1) begin
+      window_select[i] = (window_entry == i % S);
+    end
+  end
+
   always @(posedge clk) begin
     scan_index <= scan_index_next;
-    for (i = 0; i < 4*S; i = i + 1) begin
-      scan_select[i] <= (scan_index_next == i % S);
+    if (window_load) begin
+      scan_select <= window_select;
+    end else if (scan_start) begin
+      scan_select <= FIRST;
+    end else if (scan_shift) begin
+      scan_select <= (scan_select << 1) & ~FIRST;
     end
   end
 

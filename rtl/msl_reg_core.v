@@ -31,7 +31,7 @@ module msl_reg_core (
 
   reg  [1:0] state;
   reg        request_held;
-  reg        access_pending;
+  reg  [1:0] access_pending;
   wire       request_sync;
   wire       request_sequence_sync;
   wire       start;
@@ -61,13 +61,13 @@ module msl_reg_core (
       answer          <= 1'b0;
       answer_sequence <= 1'b0;
       core_alive      <= 1'b0;
-      access_pending  <= 1'b0;
+      access_pending  <= 2'd0;
       access          <= 1'b0;
     end else begin
       request_held   <= request_sync;
       core_alive     <= 1'b1;
-      access_pending <= start;
-      access         <= access_pending;
+      access_pending <= {access_pending[0], start};
+      access         <= access_pending[1];
       case (state)
         IDLE: begin
           if (start) begin
@@ -101,8 +101,8 @@ module msl_reg_core (
   end
 
   // Access fields
-  // Loaded a cycle before the access, which the register file uses to
-  // decode its read select into registers.
+  // Loaded two cycles before the access, which the register file uses to
+  // decode its read select and to gather its read value into registers.
   msl_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (start | reset),

@@ -56,6 +56,7 @@ module msl_reg_file #(
   reg  [127:0] window_word;
   reg          refused;
   reg  [31:0]  read_value;
+  reg  [31:0]  read_value_q;
   reg  [READS-1:0]    read_select;
   wire [32*READS-1:0] read_sources;
   integer      i;
@@ -247,10 +248,16 @@ module msl_reg_file #(
     end
   end
 
-  // Write accesses answer zero. Not reset: the handshake holds its own copy.
+  // The gathered value is registered, since its sources lie all over the
+  // band. Write accesses answer zero. Not reset: the handshake holds its own
+  // copy.
+  always @(posedge clk) begin
+    read_value_q <= read_value;
+  end
+
   always @(posedge clk) begin
     if (access) begin
-      access_read_data <= read_access ? read_value : 32'd0;
+      access_read_data <= read_access ? read_value_q : 32'd0;
     end
   end
 
