@@ -1869,6 +1869,17 @@ module msl_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset <= 2 * length + 3; offset++)
         reset_in_transfer(kind, offset);
+
+    // The phase between the two clocks moves from one transfer to the next,
+    // so a phase that the sweep missed is tried again from other starts.
+    for (int retry = 0; retry < 8; retry++)
+      for (int kind = 0; kind < 3; kind++)
+        if (phase_hits[kind][0] == 0 || phase_hits[kind][1] == 0 || phase_hits[kind][2] == 0 ||
+            phase_hits[kind][3] == 0)
+          for (int offset = 0; offset <= 2 * length + 3; offset++) begin
+            repeat (retry + 1) @(posedge clk);
+            reset_in_transfer(kind, offset);
+          end
     names = '{"req raised", "ack raised", "req dropped", "ack dropped"};
     for (int kind = 0; kind < 3; kind++)
       for (int phase = 0; phase < 4; phase++)
