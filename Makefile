@@ -225,3 +225,31 @@ ci:
 	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the sources to GDS, the sign-off command on each level,
+# one at a time, the project's own checks, and the ECO with its sign-off.
+# Every step runs, and the run fails if any step failed.
+SIGNOFF_STEPS ?= gds-msl_lane views-msl_lane signoff-msl_lane gds-msl_top signoff-msl_top \
+                 scan flat-timing measure eco eco-signoff
+
+.PHONY: $(addprefix signoff-,$(BLOCKS))
+$(addprefix signoff-,$(BLOCKS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; failures=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

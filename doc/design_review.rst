@@ -7,30 +7,32 @@ alone. The review worked concrete cases through it, recomputed its budgets
 and reported only faults that it could show. A second review of the port
 budgets added rows 13 and 14. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
-Tests are runs of the testbench with the named ``+test`` argument, and
-status "planned" marks a test or run that is not yet written or made.
+Tests are runs of the testbench with the named ``+test`` argument. The
+status gives the result of the last run of each test or check on the layouts
+of runs 07 and 08, and names the row of ``signoff/pending`` where the case
+is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | No. | Failing case                                 | Severity     | Fix                                      | Covered by                 | Status     |
 +=====+==============================================+==============+==========================================+============================+============+
-| 1   | Valid bit left out of the cuckoo compare.    | Function     | R6 and the stash compare 35 bits, valid  | +test=cases +case=ids_zero | written    |
-|     | After reset every cuckoo word is zero.       | (false hit)  | and key. Each stash entry has a valid    | (IDs 0 and VLAN 0 after    |            |
+| 1   | Valid bit left out of the cuckoo compare.    | Function     | R6 and the stash compare 35 bits, valid  | +test=cases +case=ids_zero | passes     |
+|     | After reset every cuckoo word is zero.       | (false hit)  | and key. Each stash entry has a valid    | (IDs 0 and VLAN 0 after    | (bench)    |
 |     | Insert (VLAN 7, S, G) with S and G both in   |              | flop, and a delete writes the whole word | reset and after a delete), |            |
 |     | fold slot 0, so both IDs are 0. The key      |              | to zero.                                 | and +test=directed (delete |            |
 |     | (VLAN 0, S, G) then matches the empty words  |              |                                          | of a VLAN 0 key)           |            |
 |     | in all four ways and hits with index 0. A    |              |                                          |                            |            |
 |     | stash entry after reset does the same.       |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 2   | All-zero address accepted. Insert (VLAN 10,  | Function     | A command with an all-zero source or     | +test=cases                | written    |
-|     | source ::, group G). Zero marks an empty     | (false hit,  | group ends with code 4 and writes        | +case=zero_address, and    |            |
+| 2   | All-zero address accepted. Insert (VLAN 10,  | Function     | A command with an all-zero source or     | +test=cases                | passes     |
+|     | source ::, group G). Zero marks an empty     | (false hit,  | group ends with code 4 and writes        | +case=zero_address, and    | (bench)    |
 |     | fold slot, so the slot still looks free, a   | false miss,  | nothing. A key with an all-zero address  | +test=directed (zero       |            |
 |     | later address gets the same ID, and its key  | lost ID)     | misses that fold table.                  | source, zero group, and    |            |
 |     | returns the first entry's index. The first   |              |                                          | keys with zero addresses)  |            |
 |     | entry never hits and its counts never return |              |                                          |                            |            |
 |     | to zero.                                     |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 3   | Duplicate inserts and deletes of absent      | Function     | Every command first searches its         | +test=cases                | written    |
-|     | keys. Insert (7, A, B, index 0x10), then (7, |              | addresses and key on the shadows and     | +case=duplicates against   |            |
+| 3   | Duplicate inserts and deletes of absent      | Function     | Every command first searches its         | +test=cases                | passes     |
+|     | keys. Insert (7, A, B, index 0x10), then (7, |              | addresses and key on the shadows and     | +case=duplicates against   | (bench)    |
 |     | A, B, index 0x20): a second copy lands in    |              | stash copies. An insert of a stored key  | the reference model, and   |            |
 |     | another way and both counts reach 2, so one  |              | rewrites index and flags in place (code  | +test=directed (update,    |            |
 |     | delete leaves the key hitting. A delete of   |              | 1). A delete of an absent key ends with  | double delete, delete      |            |
@@ -38,31 +40,31 @@ status "planned" marks a test or run that is not yet written or made.
 |     | A, B) is stored, and a reuse makes (7, D, B) |              | change.                                  |                            |            |
 |     | hit A's entry.                               |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 4   | Early table-full and an unbounded cuckoo     | Target       | Both banks of a way are read, so an      | Reference-model fill run   | written    |
-|     | search. With one candidate slot per way,     | (table use), | address has four candidate slots (a      | (make fill-run), and       |            |
-|     | random fills of a fold table first reported  | and function | median of 723 in the same trial). The    | +test=cases +case=fold_fil |            |
+| 4   | Early table-full and an unbounded cuckoo     | Target       | Both banks of a way are read, so an      | Reference-model fill run   | passes     |
+|     | search. With one candidate slot per way,     | (table use), | address has four candidate slots (a      | (make fill-run), and       | (bench,    |
+|     | random fills of a fold table first reported  | and function | median of 723 in the same trial). The    | +test=cases +case=fold_fil | fill run)  |
 |     | full after a median of 426 addresses at S =  | when full    | cuckoo search is depth-first with at     | l,cuckoo_fill,moves        |            |
 |     | 16 (worst 354) and 295 at S = 4. A cuckoo    |              | most four moves, then the stash, then    |                            |            |
 |     | insert with no path and a full stash had no  |              | code 6. Every slot, path and stash entry |                            |            |
 |     | defined outcome, and an exhaustive search    |              | is planned before the first write, so a  |                            |            |
 |     | would need a queue of about 49,000 flops.    |              | failed insert leaves nothing behind.     |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 5   | Stashes and gated flops left unreset. After  | Function,    | Valid flops are never clock gated, a     | +test=xcheck (four-state   | written    |
-|     | power-up or a scan shift, lane 0's cuckoo    | and the      | reset forces every gate's enable, and    | run: res_valid, res_hit,   | (xcheck),  |
-|     | stash entry 5 holds a valid (7, 3, 9) and    | four-state   | the reset clears the lane stashes and    | res_status, reg_ack and    | planned    |
-|     | the other lanes hold other values, so an     | check        | the top's stash copies.                  | STATUS known after reset), | (netlist   |
-|     | insert that allocates IDs 3 and 9 makes (7,  |              |                                          | and netlist runs from a    | runs)      |
+| 5   | Stashes and gated flops left unreset. After  | Function,    | Valid flops are never clock gated, a     | +test=xcheck (four-state   | passes     |
+|     | power-up or a scan shift, lane 0's cuckoo    | and the      | reset forces every gate's enable, and    | run: res_valid, res_hit,   | (xcheck,   |
+|     | stash entry 5 holds a valid (7, 3, 9) and    | four-state   | the reset clears the lane stashes and    | res_status, reg_ack and    | lane       |
+|     | the other lanes hold other values, so an     | check        | the top's stash copies.                  | STATUS known after reset), | gatesim)   |
+|     | insert that allocates IDs 3 and 9 makes (7,  |              |                                          | and netlist runs from a    |            |
 |     | A, B) hit in lane 0 only. In a four-state    |              |                                          | random start state         |            |
 |     | simulation the fold stash is X, so res_hit   |              |                                          |                            |            |
 |     | and res_status are X on the first key, and a |              |                                          |                            |            |
 |     | valid flop gated by the previous stage keeps |              |                                          |                            |            |
 |     | its power-up value.                          |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 6   | Reset of one domain breaks the register      | Function     | The handshake carries a sequence bit,    | Handshake model with each  | written    |
-|     | handshake. A: the core has answered a status |              | and an answer with the wrong sequence is | reset alone in every       | (model),   |
-|     | read and the first flop of the answer        |              | ignored. The core holds its answer data  | phase, and +test=resets    | planned (+ |
-|     | synchronizer holds 1 when rst_n clears the   |              | through reset, abandons a request that   | (each reset alone and      | test=reset |
-|     | answer and its data, so the front end        |              | falls before its answer, and answers     | together, in every phase   | s)         |
+| 6   | Reset of one domain breaks the register      | Function     | The handshake carries a sequence bit,    | Handshake model with each  | passes     |
+|     | handshake. A: the core has answered a status |              | and an answer with the wrong sequence is | reset alone in every       | (model,    |
+|     | read and the first flop of the answer        |              | ignored. The core holds its answer data  | phase, and +test=resets    | bench)     |
+|     | synchronizer holds 1 when rst_n clears the   |              | through reset, abandons a request that   | (each reset alone and      |            |
+|     | answer and its data, so the front end        |              | falls before its answer, and answers     | together, in every phase   |            |
 |     | acknowledges with reset data. B: reg_rst_n   |              | nothing then. The front end launches     | of a transfer, and an      |            |
 |     | drops the request while the core still       |              | only after the previous answer has       | access in the first cycle  |            |
 |     | serves it, the front end leaves reset and    |              | fallen and while the core is out of      | after each reset)          |            |
@@ -71,8 +73,8 @@ status "planned" marks a test or run that is not yet written or made.
 |     |                                              |              | the other clock plus the 9-cycle         |                            |            |
 |     |                                              |              | handshake.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 7   | Register requests that meet the running      | Function,    | The engine copies all arguments when it  | +test=directed (refused    | written    |
-|     | engine. An insert that needs two new IDs and | and the      | accepts a command. A command while busy  | command while busy, ARG    |            |
+| 7   | Register requests that meet the running      | Function,    | The engine copies all arguments when it  | +test=directed (refused    | passes     |
+|     | engine. An insert that needs two new IDs and | and the      | accepts a command. A command while busy  | command while busy, ARG    | (bench)    |
 |     | a three-move path takes six writes, about    | interface    | is refused and flagged in STATUS.        | writes while busy,         |            |
 |     | 130 ns, while one register access takes 40   | cannot be    | Shadows, counts and stashes are read     | back-to-back commands,     |            |
 |     | to 50 ns, so a host that stages the next     | verified     | through WIN_INDEX and WIN_DATA, and a    | window reads while a       |            |
@@ -82,56 +84,56 @@ status "planned" marks a test or run that is not yet written or made.
 |     | (16,384 words) do not fit a 12-bit address   |              |                                          |                            |            |
 |     | space.                                       |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 8   | R6 cannot keep its reserve for the parity    | Target       | R6 registers each way's hit and index,   | Signoff run of msl_lane:   | planned    |
-|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, |            |
-|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     |            |
-|     | make 711 ps against 678 ps. Gate counts at   | change)      | With LVT capture flops (23 ps setup) R6  | stage and R6's recorded in |            |
+| 8   | R6 cannot keep its reserve for the parity    | Target       | R6 registers each way's hit and index,   | Signoff run of msl_lane:   | open, 49.8 |
+|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, | ps         |
+|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     | (measure:  |
+|     | make 711 ps against 678 ps. Gate counts at   | change)      | With LVT capture flops (23 ps setup) R6  | stage and R6's recorded in | r6)        |
 |     | SS with LVT give 664 ps for read, bank       |              | keeps 120 ps.                            | runs/                      |            |
 |     | select, compare, way select and wire, and    |              |                                          |                            |            |
 |     | the later 64-bit parity tree adds 120 to 140 |              |                                          |                            |            |
 |     | ps. R2 and R5 at 560 ps left about 20 ps.    |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 9   | Port stages overlapping the lane's port      | Target, in   | key_slot and the write bus go into       | Signoff run of msl_lane    | planned    |
-|     | budgets. R9 had 350 ps to the pin against a  | all four     | ungated pin registers and the write is   | with these budgets, and    |            |
-|     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | the flat timing script in  |            |
-|     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | all four placements        |            |
-|     | clock gate enable at the cuckoo holding      |              | after them. Lane budgets are 320 ps on   |                            |            |
+| 9   | Port stages overlapping the lane's port      | Target, in   | key_slot and the write bus go into       | Signoff run of msl_lane    | lane       |
+|     | budgets. R9 had 350 ps to the pin against a  | all four     | ungated pin registers and the write is   | with these budgets, and    | passes,    |
+|     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | the flat timing script in  | top open   |
+|     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | all four placements        | (measure:  |
+|     | clock gate enable at the cuckoo holding      |              | after them. Lane budgets are 320 ps on   |                            | budget)    |
 |     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            |            |
 |     | 250 ps before OCV, in every lane.            |              | rst_n, and 370 ps on results. R9 is set  |                            |            |
 |     |                                              |              | in row 13.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 10  | Port buffers in strips without taps. Strips  | Target       | Strips of 16 um with a tap in every row, | signoff run --early of     | written    |
-|     | of 10 um beside the lanes leave 8 um rows,   | (placement   | placed by the floorplan script and       | msl_top on the placed top, | (check),   |
-|     | which the tap step skips beside a macro, so  | or budgets)  | counted by the floorplan check.          | and the floorplan check    | planned    |
-|     | about 1,300 port buffers break the tap rule. |              |                                          |                            | (early     |
-|     | Moved into the channels they cost 70 to 90   |              |                                          |                            | run)       |
+| 10  | Port buffers in strips without taps. Strips  | Target       | Strips of 16 um with a tap in every row, | signoff run --early of     | passes     |
+|     | of 10 um beside the lanes leave 8 um rows,   | (placement   | placed by the floorplan script and       | msl_top on the placed top, | (check,    |
+|     | which the tap step skips beside a macro, so  | or budgets)  | counted by the floorplan check.          | and the floorplan check    | early run) |
+|     | about 1,300 port buffers break the tap rule. |              |                                          |                            |            |
+|     | Moved into the channels they cost 70 to 90   |              |                                          |                            |            |
 |     | ps against the top's 50 ps.                  |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 11  | ICGx1 driving an SRAM clock pin. A 25 fF     | Target       | Macro clocks are never gated. A macro's  | Electrical check in the    | planned    |
-|     | macro clock pin and 5 fF of wire give an     | (slew)       | chip enable is low while it is idle.     | signoff runs of msl_lane   |            |
-|     | ICGx1 168 ps of delay and 348 ps of slew at  |              |                                          | and msl_top                |            |
+| 11  | ICGx1 driving an SRAM clock pin. A 25 fF     | Target       | Macro clocks are never gated. A macro's  | Electrical check in the    | passes     |
+|     | macro clock pin and 5 fF of wire give an     | (slew)       | chip enable is low while it is idle.     | signoff runs of msl_lane   | (lane and  |
+|     | ICGx1 168 ps of delay and 348 ps of slew at  |              |                                          | and msl_top                | top)       |
 |     | SS, over the 320 ps limit.                   |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 12  | IR share blind to the lane's M6. The lane's  | Risk (IR met | The top's M7 straps cross each lane at   | IR check in the signoff    | planned    |
-|     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less (10.8 um in the grid), and | run of msl_lane with       |            |
-|     | no M6 drop, and the top sees the lane only   | only)        | the lane's analysis is fed at those      | sources at the crossing    |            |
-|     | as current at those pins. With M7 straps 30  |              | crossing points. The M6 drop is then     | points, and the IR check   |            |
-|     | um apart, M6 over a 256x128 macro drops      |              | estimated at about 1.1 mV.               | in the signoff run of      |            |
+| 12  | IR share blind to the lane's M6. The lane's  | Risk (IR met | The top's M7 straps cross each lane at   | IR check in the signoff    | lane       |
+|     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less (10.8 um in the grid), and | run of msl_lane with       | passes,    |
+|     | no M6 drop, and the top sees the lane only   | only)        | the lane's analysis is fed at those      | sources at the crossing    | top open   |
+|     | as current at those pins. With M7 straps 30  |              | crossing points. The M6 drop is then     | points, and the IR check   | (msl_top:  |
+|     | um apart, M6 over a 256x128 macro drops      |              | estimated at about 1.1 mV.               | in the signoff run of      | ir)        |
 |     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    |            |
 |     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | planned    |
-|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  |            |
-|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      |            |
-|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      |            |
-|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              |            |
+| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | open       |
+|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | (msl_top:  |
+|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | slack,     |
+|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | flat-      |
+|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | timing)    |
 |     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
 |     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |
 |     |                                              |              | ps, 300 ps and 20 ps make 674 ps.        |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | planned    |
-|     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in |            |
-|     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         |            |
-|     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      |            |
+| 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | flat hold  |
+|     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in | passes,    |
+|     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | budgets    |
+|     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | open       |
 |     | miss.                                        |              |                                          | timing script              |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -4,7 +4,8 @@ Antigorite-MSL Runs
 
 Each run that decided something is listed in the next table. Slack figures
 are the layout tool's extracted timing at SS (setup) and FF (hold) unless
-the record says sign-off; n/r means the figure was not read in that run.
+marked (S) for the sign-off command or (F) for the flat timing script; n/r
+means the figure was not read in that run.
 
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)    Record
@@ -17,6 +18,8 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 06    both, flat timing         flat timing     -181.2    n/r        -22.2     n/a       n/a    n/a           r06_flat_timing_first
 07    lane, new RTL and taps    finished, GDS   +0.5      0          +8.2      n/r       0      n/r           this table
 08    top, lane clock delays    detailed route  -135.2    -7,188     -15.8     n/r       0      230,734 cell  this table
+09    lane at 63%, sign-off     sign-off        +3.6 (S)  0          +5.5 (S)  none      0      43,791 die    r07_lane_whole_signoff
+10    top, trunks and engine    detailed route  -102.5    -3,826     +2.7 (F)  none      0      n/r           r08_top_clock_and_engine
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over

@@ -97,6 +97,12 @@ reason = "read data held while the answer is high; the front end loads it behind
 # Power
 # ----------------------------------------------------------------------------
 
+# The lanes' timing views carry no power, so each lane draws the power of its
+# own whole run at the same workload (runs/r07, 260.4 mW), and the top's
+# drop includes the four lanes' current.
+[power]
+macro_mw.msl_lane = 260.4
+
 # The feed points in msl_top.sources.toml come from the top's floorplan.
 [[rebuilt]]
 committed = "signoff/msl_top.sources.toml"
