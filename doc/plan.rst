@@ -561,9 +561,9 @@ Die               310 x 960       175 + 4 x 12 + 4 x 184 + 1 = 960
 The die is 16 + 277.7 + 16 = 310 um wide, and the lane size is derived in
 section 10.2. Each lane sits directly east of the
 west strip, so its west pins face the top's key pins for that lane across
-16 um, and its east pins face the result pins likewise. The first top
-floorplan, built around the first lane abstract (section 10.2), is
-298.13 x 962.55 um with 11.89 um channels on the routing grid.
+16 um, and its east pins face the result pins likewise. The top
+floorplan built around the lane of section 10.2 is 271.08 x 962.55 um with
+11.89 um channels on the routing grid.
 
 10.2 Lane size
 --------------
@@ -588,8 +588,9 @@ Least width               2 x 106.88 + 20 + 16 + 14       263.76 um
 Lane (die)                core + 2 x 0.54 um margin       277.7 x 184.14 um
 ========================  ==============================  ==========
 
-Each macro region is two facing pairs of 16.72 um macros around a 20 um pin
-channel, 106.88 um in all. The columns of the lane are given in the next
+Each macro region is two facing pairs of 16.72 um macros around a pin
+channel, 106.88 um in all with the planned 20 um channel (94.88 um with the
+14 um channel that the built lane uses). The columns of the lane are given in the next
 table, west to east. The spare is the core width less the 263.76 um least
 width, 12.8 um at the planned size.
 
@@ -622,12 +623,13 @@ utilization of 63% is therefore not reached while the macro columns and the
 least strips set the width. This is an open point of the floorplan.
 
 S was then set to 20, the legal value nearest the estimate (25,124 cells at
-S = 20, 21,606 at 16 and 10,517 at 4, from synthesis at SS). With 4,691 um2
-of cells the lane is 266.92 x 184.14 um and its starting utilization 55.8%.
-Reaching 63% would need a core about 230 um wide, which leaves 11 um pin
-channels beside the macros, narrower than the channels that routed clean
-(the top's 256x256 pairs needed 30 um). The lane therefore keeps its 20 um
-channels, and the miss is listed as open.
+S = 20, 21,606 at 16 and 10,517 at 4, from synthesis at SS). With 4,828 um2
+of cells and 20 um pin channels the lane was 266.92 x 184.14 um at 56.1%.
+The lane is therefore built with 14 um pin channels and least strips of 18,
+14 and 12 um (least width 235.7 um), so that the utilization sets the width:
+the core is 236.74 x 183.06 um, the lane 237.82 x 184.14 um, and the
+starting utilization 63.0%. The narrower channels routed with no router
+violation and no overflow (runs/r07).
 
 The lane's pins per edge are counted in the next table. Edge pins use M4 on
 the west and east edges and M5 on the north edge.
@@ -688,14 +690,18 @@ The west edge thus carries 1,152 pins and the east edge 160.
 11 Clocking
 ===========
 
-The top's ``clk`` tree starts at the west pin in the channel between lanes 1
-and 2. It runs east in that channel to the die's centre line, which is the
-column of the lanes' clock pins, and from there a trunk on M7 runs north to
-the top band and south to lane 3. The trunk's buffers sit in the channels,
-and each lane's ``clk`` pin is driven from the channel above it. The band's registers and
-macros hang on a branch at the north end of the trunk. The top balances the
-four lane pins, counted with the lane's insertion delay from its timing
-view, against its own registers.
+The top's ``clk`` pin is on the west edge in the channel between lanes 1
+and 2. The top's own registers and macros get a tree of their own from
+that pin. Each lane's ``clk`` pin is fed by a trunk of its own from a buffer
+at the port, up or down the west strip and east along the channel north of
+the lane, with a BUFx16f every 120 um, and delay buffers at the lane pin aim
+the lane's registers at the top's mean arrival. The aim is the top's mean
+register arrival less the lane's mean register insertion, which the lane's
+timing views carry. Where the farthest lane cannot be that early, the top's
+tree is delayed at its root. The pins are aimed again after global routing.
+Balancing the lane pins inside the top's tree, with the lanes' insertion
+from their timing models, gave a tree of 24 levels and about 880 ps
+(runs/r08).
 
 Each lane builds its own tree from its north pin. In both levels the SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
