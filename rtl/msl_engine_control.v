@@ -174,6 +174,11 @@ module msl_engine_control #(
 
   reg  [4:0]  state;
   reg  [5:0]  scan_index;
+  reg         in_key_lookup;
+  reg         in_move_read;
+  reg         in_shadow_read;
+  reg         in_shadow_write;
+  wire        move_next;
   reg  [1:0]  opcode;
   reg  [1:0]  operation;
   reg  [3:0]  code;
@@ -217,7 +222,7 @@ module msl_engine_control #(
   assign window_load         = window_start;
   assign fold_scan_compare   = (state == FOLD_SCAN);
   assign cuckoo_scan_compare = (state == KEY_SCAN);
-  assign probe_key           = (state == KEY_LOOKUP);
+  assign probe_key           = in_key_lookup;
 
   // Shadow accesses
   // A window fetch uses the same ports as the engine's own read-modify-write
@@ -228,25 +233,25 @@ module msl_engine_control #(
 
   assign fold_access_id         = window_issue ? window_entry[9:0] : wr_fold_id[9:0];
   assign fold_access_read[0]    = (window_issue & window_fold & window_in_range & ~window_space[0]) |
-                                  ((state == SHADOW_READ) & ~wr_fold_table & ~wr_fold_id[10] & pending_fold);
+                                  (in_shadow_read & ~wr_fold_table & ~wr_fold_id[10] & pending_fold);
   assign fold_access_read[1]    = (window_issue & window_fold & window_in_range & window_space[0]) |
-                                  ((state == SHADOW_READ) & wr_fold_table & ~wr_fold_id[10] & pending_fold);
-  assign fold_access_write[0]   = (state == SHADOW_WRITE) & ~wr_fold_table & pending_fold;
-  assign fold_access_write[1]   = (state == SHADOW_WRITE) & wr_fold_table & pending_fold;
-  assign fold_stash_write[0]    = (state == SHADOW_READ) & ~wr_fold_table & wr_fold_id[10] & pending_fold;
-  assign fold_stash_write[1]    = (state == SHADOW_READ) & wr_fold_table & wr_fold_id[10] & pending_fold;
+                                  (in_shadow_read & wr_fold_table & ~wr_fold_id[10] & pending_fold);
+  assign fold_access_write[0]   = in_shadow_write & ~wr_fold_table & pending_fold;
+  assign fold_access_write[1]   = in_shadow_write & wr_fold_table & pending_fold;
+  assign fold_stash_write[0]    = in_shadow_read & ~wr_fold_table & wr_fold_id[10] & pending_fold;
+  assign fold_stash_write[1]    = in_shadow_read & wr_fold_table & wr_fold_id[10] & pending_fold;
 
   assign probe_single           = (window_issue & window_cuckoo) |
-                                  (state == MOVE_READ) |
-                                  ((state == SHADOW_READ) & ~wr_cuckoo_stash & ~pending_fold);
-  assign cuckoo_access_write    = (state == SHADOW_WRITE) & ~pending_fold;
-  assign cuckoo_stash_write     = (state == SHADOW_READ) & wr_cuckoo_stash & ~pending_fold;
+                                  in_move_read |
+                                  (in_shadow_read & ~wr_cuckoo_stash & ~pending_fold);
+  assign cuckoo_access_write    = in_shadow_write & ~pending_fold;
+  assign cuckoo_stash_write     = in_shadow_read & wr_cuckoo_stash & ~pending_fold;
 
   always @(*) begin
     if (window_issue) begin
       single_way   = window_entry[11:10];
       single_index = window_entry[9:0];
-    end else if (state == MOVE_READ) begin
+    end else if (in_move_read) begin
       single_way   = path_way;
       single_index = path_index;
     end else begin
@@ -273,7 +278,7 @@ module msl_engine_control #(
   end
 
   always @(*) begin
-    if (state == MOVE_READ) begin
+    if (in_move_read) begin
       path_select = move_level;
     end else if (state == MOVE_LOAD) begin
       path_select = move_level + 3'd1;
@@ -357,6 +362,28 @@ module msl_engine_control #(
       scan_index_next = scan_index + 6'd1;
     end else begin
       scan_index_next = scan_index;
+    end
+  end
+
+  // Shadow access states, registered
+  // The shadows' enables and addresses start from these flags, set on the
+  // same transitions as the sequencer below, so no state decode lies in
+  // front of the macros.
+  assign move_next = (write_step == STEP_MOVE) & (operation == INSERT) & (move_level != 3'd0);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      in_key_lookup   <= 1'b0;
+      in_move_read    <= 1'b0;
+      in_shadow_read  <= 1'b0;
+      in_shadow_write <= 1'b0;
+    end else begin
+      in_key_lookup   <= (state == KEY_INDEX);
+      in_move_read    <= (state == STEP) & (write_step != STEP_END) & ~load_fold & move_next;
+      in_shadow_read  <= ((state == STEP) & (write_step != STEP_END) &
+                          (load_fold | (~move_next & (write_step == STEP_KEY)))) |
+                         (state == MOVE_LOAD);
+      in_shadow_write <= (state == SHADOW_READ) & ~(pending_fold ? wr_fold_id[10] : wr_cuckoo_stash);
     end
   end
 
@@ -577,7 +604,7 @@ module msl_engine_control #(
             pending_fold <= 1'b1;
             write_step   <= write_step + 3'd1;
             state        <= SHADOW_READ;
-          end else if ((write_step == STEP_MOVE) & (operation == INSERT) & (move_level != 3'd0)) begin
+          end else if (move_next) begin
             state <= MOVE_READ;
           end else if (write_step == STEP_KEY) begin
             pending_fold <= 1'b0;
