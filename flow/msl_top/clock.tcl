@@ -27,11 +27,11 @@ estimate_parasitics -placement
 # Clock gates whose registers come out late are fed from higher up the
 # tree, then the SRAM clock pins go onto the register tree.
 advance_clock_gates clk BUFx12f_ASAP7_75t_L
-# The cuckoo shadows and the counts are clocked late, since their read paths
-# had 190 to 260 ps to spare and their address and enable paths missed; the
-# fold shadows' two sides were about even.
-attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L \
-  {*u_cuckoo.*u_shadow* 100 *u_count* 60 fakeram7_256x256 15} 4 1.0 BUFx4f_ASAP7_75t_L
+# The cuckoo shadows and the counts are clocked a little late, since their
+# read paths had 190 to 260 ps to spare and their address and enable paths
+# missed. More does not pay: at +100 ps the 50 ps hold of the macro inputs
+# put five hold buffers on each address path.
+attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L $sram_clock_offsets 4 1.0 BUFx4f_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 

@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # straight over its pin, driving that lane's pin and the next repeater; the
 # first stands at the south edge of the band and parts the bus from the
 # engine's own loads. They are fixed before global placement, so that the
-# placer and its repairs build around them.
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# placer and its repairs build around them. They are LVT BUFx16f, since the
+# bus to lane 3 was the last path to miss once the engine met timing.
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set repeater_width  [$repeater_master getWidth]
 set site_step       [[[lindex [$block getRows] 0] getSite] getWidth]
 set lanes [lmap name $lane_names {$block findInst $name}]

@@ -14,10 +14,11 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
-# Lane clock pins back onto their aim with routed trunks
+# Lane and SRAM clock pins back onto their aims with routed trunks
 set trunks [get_cells *_clock_trunk*]
 unset_dont_touch $trunks
 align_lane_clocks $lane_names [lane_insertion $lane_views SS] clk BUFx4f_ASAP7_75t_L
+align_macro_clocks [list $shadow_master $count_master] $sram_clock_offsets clk BUFx4f_ASAP7_75t_L
 set_dont_touch $trunks
 detailed_placement
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt

@@ -37,6 +37,10 @@ set lane_master   msl_lane
 set block_views   [list $lane_views/msl_lane.lef $lane_views/msl_lane_SS.lib]
 set lane_names    {u_lane0 u_lane1 u_lane2 u_lane3}
 
+# SRAM clock aims against the mean register arrival (ps), by instance
+# pattern or master; the clock and route steps both use them.
+set sram_clock_offsets {*u_cuckoo.*u_shadow* 20 *u_count* 20 fakeram7_256x256 10}
+
 # Floorplan (um). Each shadow channel takes 2 x 525 macro pins; at 20 um the
 # router left shorts on M6 over the pins' edge.
 set target_utilization 0.63
