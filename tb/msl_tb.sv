@@ -286,6 +286,10 @@ module msl_tb;
   int           fold_count    [logic [128:0]];
   int           stash_size    = -1;
 
+  // Valid cuckoo words by {way, index} and by stash entry
+  logic [63:0]  cuckoo_table  [int];
+  logic [63:0]  cuckoo_stash  [int];
+
   typedef struct {
     int          version;
     key_t        key;
@@ -343,6 +347,8 @@ module msl_tb;
     fold_addr_of.delete();
     fold_count.delete();
     history.delete();
+    cuckoo_table.delete();
+    cuckoo_stash.delete();
     pending = 1'b0;
     version++;
   endfunction
@@ -402,6 +408,198 @@ module msl_tb;
     return -1;
   endfunction
 
+  // ==========================================================================
+  // Cuckoo placement
+  // ==========================================================================
+
+  // Places are RESULT_LOC values: {stash, way[1:0], index[9:0]}. The loop bounds are variables so
+  // that the search is not unrolled at every command.
+  int cuckoo_ways = 4;
+  int max_moves   = 4;
+
+  function automatic logic [33:0] word_key(input logic [63:0] word);
+    return word[61:28];
+  endfunction
+
+  function automatic logic [12:0] table_place(input int way, input logic [33:0] key);
+    return {1'b0, 2'(way), cuckoo_index(key[33:22], key[21:11], key[10:0], way)};
+  endfunction
+
+  function automatic bit place_taken(input logic [12:0] place);
+    if (place[12])
+      return cuckoo_stash.exists(int'(place[9:0]));
+    return cuckoo_table.exists(int'(place[11:0]));
+  endfunction
+
+  function automatic logic [63:0] place_word(input logic [12:0] place);
+    if (!place_taken(place))
+      return 64'h0;
+    return place[12] ? cuckoo_stash[int'(place[9:0])] : cuckoo_table[int'(place[11:0])];
+  endfunction
+
+  function automatic void place_write(input logic [12:0] place, input logic [63:0] word);
+    int entry;
+    entry = place[12] ? int'(place[9:0]) : int'(place[11:0]);
+    if (place[12]) begin
+      if (word[62])
+        cuckoo_stash[entry] = word;
+      else
+        cuckoo_stash.delete(entry);
+    end else begin
+      if (word[62])
+        cuckoo_table[entry] = word;
+      else
+        cuckoo_table.delete(entry);
+    end
+  endfunction
+
+  function automatic bit cuckoo_find(input logic [33:0] key, output logic [12:0] place);
+    for (int way = 0; way < cuckoo_ways; way++) begin
+      place = table_place(way, key);
+      if (place_taken(place) && word_key(place_word(place)) == key)
+        return 1'b1;
+    end
+    for (int i = 0; i < 2 * stash_size; i++) begin
+      place = {3'b100, 10'(i)};
+      if (place_taken(place) && word_key(place_word(place)) == key)
+        return 1'b1;
+    end
+    place = '0;
+    return 1'b0;
+  endfunction
+
+  // Alternatives of the entry at path[depth - 1] that are not on the path; 1 when one is free
+  function automatic bit path_alternatives(input logic [12:0] path [5], input int depth,
+                                           output logic [12:0] alternative [3], output int count,
+                                           output logic [12:0] free_place);
+    logic [33:0] key;
+    logic [12:0] place;
+    bit          on_path;
+    key        = word_key(place_word(path[depth - 1]));
+    count      = 0;
+    free_place = '0;
+    for (int way = 0; way < cuckoo_ways; way++) begin
+      if (way == int'(path[depth - 1][11:10]))
+        continue;
+      place   = table_place(way, key);
+      on_path = 1'b0;
+      for (int k = 0; k < depth; k++)
+        if (path[k] == place)
+          on_path = 1'b1;
+      if (on_path)
+        continue;
+      alternative[count] = place;
+      count++;
+    end
+    for (int i = 0; i < count; i++)
+      if (!place_taken(alternative[i])) begin
+        free_place = alternative[i];
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // Free slot at level 0, else the first path of at most four moves in depth-first order, else the
+  // lowest free stash entry; path[0] is the key's place and path[length - 1] the free one
+  function automatic bit cuckoo_plan(input logic [33:0] key, output logic [12:0] path [5], output int length);
+    logic [12:0] alternative [5][3];
+    int          count [5];
+    int          next  [5];
+    logic [12:0] free_place;
+    int          depth;
+    length = 0;
+    path = '{default: '0};
+    for (int way = 0; way < cuckoo_ways; way++)
+      if (!place_taken(table_place(way, key))) begin
+        path[0] = table_place(way, key);
+        length  = 1;
+        return 1'b1;
+      end
+    for (int way = 0; way < cuckoo_ways; way++) begin
+      path[0] = table_place(way, key);
+      depth   = 1;
+      if (path_alternatives(path, depth, alternative[depth], count[depth], free_place)) begin
+        path[depth] = free_place;
+        length      = depth + 1;
+        return 1'b1;
+      end
+      next[depth] = 0;
+      while (depth > 0) begin
+        if (depth == max_moves || next[depth] >= count[depth]) begin
+          depth--;
+          continue;
+        end
+        path[depth] = alternative[depth][next[depth]];
+        next[depth]++;
+        depth++;
+        if (path_alternatives(path, depth, alternative[depth], count[depth], free_place)) begin
+          path[depth] = free_place;
+          length      = depth + 1;
+          return 1'b1;
+        end
+        next[depth] = 0;
+      end
+    end
+    for (int i = 0; i < 2 * stash_size; i++)
+      if (!place_taken({3'b100, 10'(i)})) begin
+        path[0] = {3'b100, 10'(i)};
+        length  = 1;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // Place that a command must report, and the words it leaves
+  function automatic logic [12:0] cuckoo_apply(input int op, input key_t key, input int sid, input int gid,
+                                               input logic [15:0] index, input logic [11:0] flags,
+                                               input int code);
+    logic [33:0] cuckoo_key;
+    logic [12:0] place;
+    cuckoo_key = {key.vlan, 11'(sid), 11'(gid)};
+    place      = '0;
+    if (op == OP_INSERT && code == CODE_INSERTED) begin
+      if (planned_room && planned_length > 0 && plan_key == cuckoo_key) begin
+        for (int step = planned_length - 1; step > 0; step--)
+          place_write(planned_path[step], place_word(planned_path[step - 1]));
+        place = planned_path[0];
+        place_write(place, cuckoo_word(key.vlan, 11'(sid), 11'(gid), index, flags));
+      end
+    end else if (op == OP_INSERT && code == CODE_UPDATED) begin
+      if (cuckoo_find(cuckoo_key, place))
+        place_write(place, cuckoo_word(key.vlan, 11'(sid), 11'(gid), index, flags));
+    end else if (op == OP_DELETE && code == CODE_DELETED) begin
+      if (cuckoo_find(cuckoo_key, place))
+        place_write(place, 64'h0);
+    end
+    return place;
+  endfunction
+
+  // The search runs in a process of its own, so that it is compiled once and not at every command.
+  // plan_command() leaves the placement of the key that the next insert would store.
+  bit          plan_request = 1'b0;
+  logic [33:0] plan_key;
+  logic [12:0] planned_path [5];
+  int          planned_length = 0;
+  bit          planned_room   = 1'b1;
+
+  initial
+    forever begin
+      wait (plan_request);
+      planned_room = cuckoo_plan(plan_key, planned_path, planned_length);
+      plan_request = 1'b0;
+    end
+
+  task automatic plan_command(input int op, input key_t key);
+    planned_room   = 1'b1;
+    planned_length = 0;
+    if (op != OP_INSERT || key.src == '0 || key.grp == '0 || stored_index.exists(key) ||
+        predict_fold_id(0, key.src) < 0 || predict_fold_id(1, key.grp) < 0)
+      return;
+    plan_key     = {key.vlan, 11'(predict_fold_id(0, key.src)), 11'(predict_fold_id(1, key.grp))};
+    plan_request = 1'b1;
+    wait (!plan_request);
+  endtask
+
   function automatic int predict_code(input int op, input key_t key);
     if (op != OP_INSERT && op != OP_DELETE)
       return CODE_OPCODE;
@@ -413,6 +611,8 @@ module msl_tb;
       return CODE_UPDATED;
     if (predict_fold_id(0, key.src) < 0 || predict_fold_id(1, key.grp) < 0)
       return CODE_FOLD_FULL;
+    if (!planned_room)
+      return CODE_CUCKOO;
     return CODE_INSERTED;
   endfunction
 
@@ -447,9 +647,17 @@ module msl_tb;
   endfunction
 
   function automatic void close_pending(input int op, input key_t key, input logic [15:0] index,
-                                        input int code, input int sid, input int gid, input bit in_stash);
-    delta_t d;
-    d = make_delta(op, key, index, code);
+                                        input logic [11:0] flags, input int code, input int sid, input int gid,
+                                        input logic [12:0] location);
+    delta_t      d;
+    bit          in_stash;
+    logic [12:0] place;
+    d        = make_delta(op, key, index, code);
+    in_stash = location[12];
+    place    = cuckoo_apply(op, key, sid, gid, index, flags, code);
+    if (code <= CODE_DELETED && location != place)
+      fail($sformatf("%s %s: RESULT_LOC %04h, the placement rules give %04h", op == OP_INSERT ? "insert" : "delete",
+                     key_text(key), location, place));
     if (op == OP_INSERT && code == CODE_INSERTED) begin
       fold_reference(0, key.src, sid);
       fold_reference(1, key.grp, gid);
@@ -1004,6 +1212,9 @@ module msl_tb;
 
   longint commands = 0;
 
+  // RESULT_LOC that a case record gives for its command (-1: none)
+  int case_location = -1;
+
   // expect_code -1: the bench's own rules; expect_sid/gid -1: none given
   task automatic run_command(input int op, input key_t key, input logic [15:0] index, input logic [11:0] flags,
                              input int expect_code, input int expect_sid, input int expect_gid,
@@ -1017,6 +1228,7 @@ module msl_tb;
     string       what;
     what      = $sformatf("%s: %s %s index %04h flags %03h", origin, op == OP_INSERT ? "insert" :
                           op == OP_DELETE ? "delete" : "command", key_text(key), index, flags);
+    plan_command(op, key);
     predicted = predict_code(op, key);
     want_sid  = -1;
     want_gid  = -1;
@@ -1028,12 +1240,10 @@ module msl_tb;
     if (expect_code < 0) begin
       expect_code = predicted;
       planned     = predicted;
-    end else if (expect_code != predicted && !(predicted == CODE_INSERTED && expect_code == CODE_CUCKOO)) begin
+    end else if (expect_code != predicted) begin
       fail($sformatf("%s: record expects code %0d, the specified rules give %0d", what, expect_code, predicted));
       planned = predicted;
     end
-    if (planned == CODE_CUCKOO)
-      planned = CODE_INSERTED;
     if (expect_sid >= 0 && want_sid >= 0 && expect_sid != want_sid && expect_code == predicted)
       fail($sformatf("%s: record expects source ID %0d, the specified allocation gives %0d", what, expect_sid,
                      want_sid));
@@ -1082,8 +1292,10 @@ module msl_tb;
       if (!in_stash && result[9:0] != cuckoo_index(key.vlan, outcome.sid, outcome.gid, result[11:10]))
         fail($sformatf("%s: RESULT_LOC %08h is not the key's slot in way %0d (index %03h)", what, result,
                        result[11:10], cuckoo_index(key.vlan, outcome.sid, outcome.gid, result[11:10])));
+      if (case_location >= 0 && outcome.code == expect_code && result[12:0] != 13'(case_location))
+        fail($sformatf("%s: RESULT_LOC %04h, the record gives %04h", what, result[12:0], case_location));
     end
-    close_pending(op, key, index, outcome.code, outcome.sid, outcome.gid, in_stash);
+    close_pending(op, key, index, flags, outcome.code, outcome.sid, outcome.gid, outcome.location);
   endtask
 
   // ==========================================================================
@@ -1156,6 +1368,99 @@ module msl_tb;
     if (data[63:0] != word || data[127:64] != '0)
       fail($sformatf("%s: cuckoo entry %04h holds %016h, expected %016h", origin, outcome.location,
                      data[63:0], word));
+  endtask
+
+  // Source and group counts that an ID must hold
+  function automatic logic [38:0] count_word(input int id);
+    logic [12:0] source;
+    logic [12:0] group;
+    source = 13'h0;
+    group  = 13'h0;
+    if (fold_addr_of.exists(id))
+      source = 13'(fold_count[{1'b0, fold_addr_of[id]}]);
+    if (fold_addr_of.exists(4096 + id))
+      group = 13'(fold_count[{1'b1, fold_addr_of[4096 + id]}]);
+    return {13'h0, group, source};
+  endfunction
+
+  typedef struct {
+    int           space;
+    int           entry;
+    int           words;
+    logic [127:0] data;
+  } window_item_t;
+
+  window_item_t window_items [$];
+
+  function automatic void expect_window(input int space, input int entry, input int words, input logic [127:0] data);
+    window_item_t item;
+    item.space = space;
+    item.entry = entry;
+    item.words = words;
+    item.data  = data;
+    window_items.push_back(item);
+  endfunction
+
+  function automatic logic [127:0] fold_expected(input int table_sel, input int id);
+    return fold_addr_of.exists(table_sel * 4096 + id) ? fold_addr_of[table_sel * 4096 + id] : '0;
+  endfunction
+
+  // Every occupied entry of the shadows, counts and stash copies, the other banks of their rows and
+  // a sample of empty entries
+  function automatic void table_expectations();
+    int ids [$];
+    int entry;
+    window_items.delete();
+    for (int table_sel = 0; table_sel < 2; table_sel++) begin
+      for (int id = 0; id < 1024; id++)
+        if (fold_addr_of.exists(table_sel * 4096 + id)) begin
+          expect_window(table_sel, id, 4, fold_addr_of[table_sel * 4096 + id]);
+          expect_window(table_sel, id ^ 256, 4, fold_expected(table_sel, id ^ 256));
+          ids.push_back(id);
+        end
+      for (int i = 0; i < stash_size; i++) begin
+        expect_window(table_sel == 0 ? SPACE_SRC_STASH : SPACE_GRP_STASH, i, 4, fold_expected(table_sel, 1024 + i));
+        if (fold_addr_of.exists(table_sel * 4096 + 1024 + i))
+          ids.push_back(1024 + i);
+      end
+      for (int i = 0; i < stash_size / 2; i++) begin
+        entry = random32() % 1024;
+        expect_window(table_sel, entry, 4, fold_expected(table_sel, entry));
+      end
+    end
+    for (int i = 0; i < stash_size / 2; i++)
+      ids.push_back(random32() % 2048);
+    foreach (ids[i])
+      expect_window(SPACE_COUNTS, ids[i], 2, 128'(count_word(ids[i])));
+    foreach (cuckoo_table[place]) begin
+      expect_window(SPACE_CUCKOO, place, 2, 128'(cuckoo_table[place]));
+      entry = place ^ (12'h100 << (random32() % 2));
+      expect_window(SPACE_CUCKOO, entry, 2, cuckoo_table.exists(entry) ? 128'(cuckoo_table[entry]) : '0);
+    end
+    for (int i = 0; i < stash_size; i++) begin
+      entry = random32() % 4096;
+      expect_window(SPACE_CUCKOO, entry, 2, cuckoo_table.exists(entry) ? 128'(cuckoo_table[entry]) : '0);
+    end
+    for (int i = 0; i < 2 * stash_size; i++)
+      expect_window(SPACE_CUCKOO_STASH, i, 2, cuckoo_stash.exists(i) ? 128'(cuckoo_stash[i]) : '0);
+  endfunction
+
+  // The tables through the window, then every stored key in all four lanes
+  task automatic check_all_tables(input string origin);
+    logic [127:0] data;
+    key_t         keys [$];
+    table_expectations();
+    foreach (window_items[i]) begin
+      window_read(window_items[i].space, window_items[i].entry, window_items[i].words, data);
+      if (data != window_items[i].data)
+        fail($sformatf("%s: window space %0d entry %0d holds %032h, expected %032h", origin, window_items[i].space,
+                       window_items[i].entry, data, window_items[i].data));
+    end
+    foreach (stored_index[key])
+      keys.push_back(key);
+    foreach (keys[i])
+      expect_probe(keys[i], 1'b0, {origin, " stored key"});
+    note($sformatf("%s: %0d window entries and %0d stored keys compared", origin, window_items.size(), keys.size()));
   endtask
 
   // ==========================================================================
@@ -1287,9 +1592,11 @@ module msl_tb;
                        key_text(key), hit, index, status, record_expect(r)[4], record_index(r),
                        record_expect(r)[3:0]));
     end else begin
+      case_location = record_located(r) ? int'(record_location(r)) : -1;
       run_command(record_kind(r) == KIND_INSERT ? OP_INSERT : OP_DELETE, key, record_index(r), record_flags(r),
                   record_expect(r), record_sid(r) == 16'hFFFF ? -1 : record_sid(r),
                   record_gid(r) == 16'hFFFF ? -1 : record_gid(r), origin, outcome);
+      case_location = -1;
     end
   endtask
 
@@ -1336,6 +1643,7 @@ module msl_tb;
     end
     repeat (16 * SLOT_PERIOD) @(negedge clk);
     periods = (count_boundary - count_from) / SLOT_PERIOD;
+    check_all_tables("workload");
     figure  = counted_at_boundary * 1000 / (count_boundary - count_from);
     drain();
     note($sformatf("workload: %0d commands, %0d slot periods, %0d results counted", commands, periods,
@@ -1370,6 +1678,7 @@ module msl_tb;
         wait_ready();
         for (int j = 0; j < record_count; j++)
           replay_record(name, j);
+        check_all_tables(name);
         drain();
         note($sformatf("%s: %0d commands so far, %0d accesses", name, commands, accesses));
       end
@@ -1573,6 +1882,7 @@ module msl_tb;
     // Without slots the engine holds its first write, so the command stays busy for certain.
     slots_on = 1'b0;
     stage_arguments(keys[4], 16'h4444, 12'h444);
+    plan_command(OP_INSERT, keys[4]);
     predicted = predict_code(OP_INSERT, keys[4]);
     open_pending(OP_INSERT, keys[4], 16'h4444, predicted);
     reg_write(ADDR_COMMAND, OP_INSERT);
@@ -1610,7 +1920,7 @@ module msl_tb;
       fail($sformatf("insert behind a refused COMMAND: code %0d IDs %0d %0d, expected %0d %0d %0d", first.code,
                      first.sid, first.gid, predicted, predict_fold_id(0, keys[4].src),
                      predict_fold_id(1, keys[4].grp)));
-    close_pending(OP_INSERT, keys[4], 16'h4444, first.code, first.sid, first.gid, first.location[12]);
+    close_pending(OP_INSERT, keys[4], 16'h4444, 12'h444, first.code, first.sid, first.gid, first.location);
     check_tables(keys[4], first, 16'h4444, 12'h444, "insert behind a refused COMMAND");
     expect_probe(keys[4], 1'b0, "insert behind a refused COMMAND");
     read_status(data);
@@ -1665,6 +1975,7 @@ module msl_tb;
     if (wide != '0)
       fail($sformatf("source fold entry beyond 1023 fetches %032h", wide));
     repeat (8 * SLOT_PERIOD) @(negedge clk);
+    check_all_tables("directed");
     drain();
   endtask
 
@@ -1692,6 +2003,7 @@ module msl_tb;
   // Stage and start an insert, with slots held off so that it is still waiting for its writes
   task automatic start_insert(input key_t key, input logic [15:0] index, output int predicted);
     stage_arguments(key, index, 12'h0);
+    plan_command(OP_INSERT, key);
     predicted = predict_code(OP_INSERT, key);
     open_pending(OP_INSERT, key, index, predicted);
     reg_write(ADDR_COMMAND, OP_INSERT);
@@ -1710,7 +2022,7 @@ module msl_tb;
     outcome.location = data[12:0];
     if (outcome.code != predicted)
       fail($sformatf("%s: code %0d, expected %0d", origin, outcome.code, predicted));
-    close_pending(OP_INSERT, key, index, outcome.code, outcome.sid, outcome.gid, outcome.location[12]);
+    close_pending(OP_INSERT, key, index, 12'h0, outcome.code, outcome.sid, outcome.gid, outcome.location);
     check_tables(key, outcome, index, 12'h0, origin);
   endtask
 

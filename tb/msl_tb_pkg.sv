@@ -53,6 +53,7 @@ package msl_tb_pkg;
 
   // Remainder of message * x^8, most significant message bit first
   function automatic logic [7:0] fold_row(input logic [127:0] address, input logic [7:0] poly);
+    /*verilator no_inline_task*/
     logic [7:0] crc;
     logic       feedback;
     crc = 8'h00;
@@ -64,6 +65,7 @@ package msl_tb_pkg;
   endfunction
 
   function automatic logic [9:0] cuckoo_hash(input logic [33:0] key, input logic [9:0] poly);
+    /*verilator no_inline_task*/
     logic [9:0] crc;
     logic       feedback;
     crc = 10'h000;
@@ -125,6 +127,8 @@ package msl_tb_pkg;
   function automatic logic [11:0]  record_vlan(input record_t r);     return r[331:320]; endfunction
   function automatic logic [15:0]  record_index(input record_t r);    return r[319:304]; endfunction
   function automatic logic [11:0]  record_flags(input record_t r);    return r[299:288]; endfunction
+  function automatic logic         record_located(input record_t r);  return r[287];     endfunction
+  function automatic logic [12:0]  record_location(input record_t r); return r[268:256]; endfunction
   function automatic logic [127:0] record_src(input record_t r);      return r[255:128]; endfunction
   function automatic logic [127:0] record_grp(input record_t r);      return r[127:0];   endfunction
 
