@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=cases +case=basic,zero_address,duplicates,ids_zero",
       "+test=cases +case=fold_fill,cuckoo_fill,moves",
+      "+test=cases +case=stash_fill,paths",
       "+test=directed",
       "+test=resets",
       "+test=xcheck"

@@ -26,7 +26,8 @@ import msl_model as msl
 #   335:320   VLAN                             VLAN
 #   319:304   index                            expected res_index
 #   303:288   flags                            0
-#   287:256   0                                0
+#   287       1 when 268:256 give RESULT_LOC   0
+#   268:256   RESULT_LOC (codes 0, 1 and 2)    0
 #   255:128   source address                   source address
 #   127:0     group address                    group address
 #
@@ -43,10 +44,14 @@ NO_CHECK = 0xFFFF
 CASE_STASH_SIZE = 20
 
 
+LOCATED = 1 << 31
+
+
 def pack(kind, expect=0, source_id=0, group_id=0, vlan=0, index=0, flags=0,
-         source=0, group=0):
+         source=0, group=0, location=None):
+    placed = 0 if location is None else LOCATED | msl.location_word(location)
     value = (kind << 376 | expect << 368 | source_id << 352 | group_id << 336
-             | vlan << 320 | index << 304 | flags << 288 | source << 128 | group)
+             | vlan << 320 | index << 304 | flags << 288 | placed << 256 | source << 128 | group)
     return "%096x" % value
 
 
@@ -55,7 +60,7 @@ def unpack(line):
     return dict(kind=value >> 376 & 0xFF, expect=value >> 368 & 0xFF,
                 source_id=value >> 352 & 0xFFFF, group_id=value >> 336 & 0xFFFF,
                 vlan=value >> 320 & 0xFFFF, index=value >> 304 & 0xFFFF,
-                flags=value >> 288 & 0xFFFF, zero=value >> 256 & 0xFFFFFFFF,
+                flags=value >> 288 & 0xFFFF, placed=value >> 256 & 0xFFFFFFFF,
                 source=value >> 128 & ((1 << 128) - 1), group=value & ((1 << 128) - 1))
 
 
@@ -79,7 +84,7 @@ class Case:
         else:
             source_id = group_id = NO_CHECK
         self.records.append(pack(kind, result.code, source_id, group_id, vlan & 0xFFF,
-                                 index & 0xFFFF, flags & 0xFFF, source, group))
+                                 index & 0xFFFF, flags & 0xFFF, source, group, result.location))
         self.results.append(result)
         return result
 
@@ -128,8 +133,9 @@ def replay(lines, stash_size=CASE_STASH_SIZE):
             if number != len(records) - 1:
                 errors.append("record %d: end record before the last line" % number)
             break
-        if record["zero"] != 0:
-            errors.append("record %d: bits 287:256 not zero" % number)
+        placed = record["placed"]
+        if placed & ~(LOCATED | 0x1FFF) or (placed and kind not in (KIND_INSERT, KIND_DELETE)):
+            errors.append("record %d: bits 287:256 hold %08x" % (number, placed))
         key = (record["vlan"], record["source"], record["group"])
         if kind in (KIND_INSERT, KIND_DELETE):
             opcode = msl.OP_INSERT if kind == KIND_INSERT else msl.OP_DELETE
@@ -141,6 +147,9 @@ def replay(lines, stash_size=CASE_STASH_SIZE):
                 errors.append("record %d: code %d IDs %x %x, file has %d %x %x"
                               % (number, result.code, *ids, record["expect"],
                                  record["source_id"], record["group_id"]))
+            location = None if result.location is None else LOCATED | msl.location_word(result.location)
+            if (location or 0) != placed:
+                errors.append("record %d: RESULT_LOC %s, file has %08x" % (number, location, placed))
         elif kind == KIND_PROBE:
             result = model.lookup(*key)
             got = (result.hit << 4 | result.status, result.index)
@@ -199,6 +208,23 @@ def same_rows_addresses(base, count):
     kernel = gf2_kernel(low_bits, lambda v: msl.fold_row(v, 0) << 8 | msl.fold_row(v, 1))
     offsets = sorted(span(kernel))[1:count + 1]
     addresses = [base ^ offset for offset in offsets]
+    rows = (msl.fold_row(base, 0), msl.fold_row(base, 1))
+    assert all((msl.fold_row(a, 0), msl.fold_row(a, 1)) == rows for a in addresses)
+    return addresses
+
+
+def alike_addresses(base, count, rng):
+    """Addresses base ^ v with both fold rows of base, v spread over all 128 bits."""
+    vectors = [rng.getrandbits(128) for _ in range(40)]
+    kernel = gf2_kernel(vectors, lambda v: msl.fold_row(v, 0) << 8 | msl.fold_row(v, 1))
+    addresses = []
+    while len(addresses) < count:
+        offset = 0
+        for vector in kernel:
+            if rng.getrandbits(1):
+                offset ^= vector
+        if offset and base ^ offset not in addresses:
+            addresses.append(base ^ offset)
     rows = (msl.fold_row(base, 0), msl.fold_row(base, 1))
     assert all((msl.fold_row(a, 0), msl.fold_row(a, 1)) == rows for a in addresses)
     return addresses
@@ -662,6 +688,108 @@ def case_workload(commands=320):
     return case
 
 
+def case_stash_fill():
+    case = Case("stash_fill")
+    rng = random.Random(2027)
+    size = case.stash_size
+    sources = alike_addresses(rng.getrandbits(128), 4 + size + 2, rng)
+    groups = alike_addresses(rng.getrandbits(128), 4 + size + 2, rng)
+
+    # Both fold stashes filled, one key per pair of addresses
+    keys = []
+    for number in range(4 + size):
+        key = (rng.getrandbits(12), sources[number], groups[number])
+        result = case.insert(*key, rng.getrandbits(16), rng.getrandbits(12), expect=msl.INSERTED)
+        if number >= 4:
+            assert result.source_id == result.group_id == msl.STASH_BASE + number - 4
+        keys.append(key)
+    case.insert(rng.getrandbits(12), sources[-1], groups[0], 0x1111, expect=msl.FOLD_FULL)
+    case.insert(rng.getrandbits(12), sources[0], groups[-1], 0x2222, expect=msl.FOLD_FULL)
+
+    # Keys that share stash addresses, so that their counts pass one
+    shared = []
+    for number in range(8):
+        key = (rng.getrandbits(12), rng.choice(sources[:4 + size]), rng.choice(groups[:4 + size]))
+        if key[1:] not in [other[1:] for other in keys + shared]:
+            case.insert(*key, rng.getrandbits(16), rng.getrandbits(12), expect=msl.INSERTED)
+            shared.append(key)
+    for key in keys + shared:
+        case.probe(*key, hit=1)
+
+    # Deletes spread over the stash entries, then every key again
+    gone = [keys[4 + entry] for entry in (0, 3, 5, 9, 12, 17, size - 1)]
+    for key in gone:
+        case.delete(*key, expect=msl.DELETED)
+    for key in keys + shared:
+        case.probe(*key)
+
+    # Freed entries given out again, lowest first
+    for number, key in enumerate(gone[:4]):
+        vlan = (key[0] + 1) & 0xFFF
+        case.insert(vlan, sources[4 + size + number % 2], key[2], 0x3000 + number,
+                    expect=None)
+        case.insert(vlan, key[1], groups[4 + size + number % 2], 0x3100 + number,
+                    expect=None)
+    for key in keys + shared:
+        case.probe(*key)
+    for source in sources:
+        case.probe(keys[0][0], source, groups[4 + size])
+    return case
+
+
+COMMANDS_PATHS = 100
+FAMILIES_PATHS = 2
+MINIMUM_PATHS  = 3
+
+
+def case_paths():
+    case = Case("paths")
+    rng = random.Random(2030)
+    addresses = KeyAddresses(ip("2001:db8:90::"), ip("ff3e::8000:9000"))
+
+    # Families of 48 keys over 13 slots each, from random VLANs and IDs below 256
+    families = []
+    for _ in range(FAMILIES_PATHS):
+        base = msl.cuckoo_key(rng.getrandbits(12), rng.getrandbits(8), rng.getrandbits(8))
+        families.append(colliding_keys(base)[:48])
+
+    def planned_moves(key):
+        path = case.model.engine.shadows.cuckoo.plan(key)
+        return -1 if path is None else len(path) - 1
+
+    # Inserts and deletes in random order; the model decides each result
+    keys = [key for family in families for key in family]
+    stored = set()
+    lengths = []
+    for _ in range(COMMANDS_PATHS):
+        if stored and rng.random() < 0.3:
+            key = rng.choice(sorted(stored))
+            case.delete(*addresses.of(key), expect=msl.DELETED)
+            stored.discard(key)
+            continue
+        # Mostly the key of the longest path among a few, so that moves are common
+        free = [key for key in keys if key not in stored]
+        key = rng.choice(free)
+        if rng.random() < 0.7:
+            key = max(rng.sample(free, min(6, len(free))), key=planned_moves)
+        vlan, source, group = addresses.of(key)
+        result = case.insert(vlan, source, group, rng.getrandbits(16), rng.getrandbits(12))
+        if result.code != msl.INSERTED:
+            continue
+        assert msl.cuckoo_key(vlan, result.source_id, result.group_id) == key
+        stored.add(key)
+        cuckoo_writes = [write for write in result.writes if write.cuckoo_en]
+        lengths.append(len(cuckoo_writes) - 1)
+        if len(cuckoo_writes) > 1:
+            for write in cuckoo_writes:
+                case.probe(*addresses.of(msl.word_key(write.cuckoo_data)), hit=1)
+    for move_count in range(1, msl.MAX_MOVES + 1):
+        assert lengths.count(move_count) >= MINIMUM_PATHS, (move_count, lengths.count(move_count))
+    for key in sorted(stored):
+        case.probe(*addresses.of(key), hit=1)
+    return case
+
+
 CASES = {
     "basic":        case_basic,
     "zero_address": case_zero_address,
@@ -670,6 +798,8 @@ CASES = {
     "fold_fill":    case_fold_fill,
     "cuckoo_fill":  case_cuckoo_fill,
     "moves":        case_moves,
+    "stash_fill":   case_stash_fill,
+    "paths":        case_paths,
     "workload":     case_workload,
 }
 

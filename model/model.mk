@@ -5,7 +5,7 @@
 
 PYTHON     ?= python3
 CASE_DIR   := tests/cases
-CASE_NAMES := basic zero_address duplicates ids_zero fold_fill cuckoo_fill moves workload
+CASE_NAMES := basic zero_address duplicates ids_zero fold_fill cuckoo_fill moves stash_fill paths workload
 CASE_FILES := $(addprefix $(CASE_DIR)/,$(addsuffix .mem,$(CASE_NAMES)))
 
 .PHONY: cases model-test fill-run

@@ -453,14 +453,15 @@ class CaseFileTest(unittest.TestCase):
 
     def test_replay_rejects_a_wrong_record(self):
         lines = gen_cases.case_basic().text().splitlines()
-        record = gen_cases.unpack(lines[1])
-        wrong = gen_cases.pack(record["kind"], record["expect"] ^ 1, record["source_id"],
-                               record["group_id"], record["vlan"], record["index"],
-                               record["flags"], record["source"], record["group"])
+        wrong_code = "%096x" % (int(lines[1], 16) ^ 1 << 368)
+        wrong_place = "%096x" % (int(lines[1], 16) ^ 1 << 256)
+        unplaced = "%096x" % (int(lines[1], 16) & ~(0xFFFFFFFF << 256))
+        self.assertTrue(gen_cases.unpack(lines[1])["placed"] & gen_cases.LOCATED)
         self.assertEqual(gen_cases.replay(lines), [])
-        self.assertEqual(len(gen_cases.replay([lines[0], wrong] + lines[2:])), 1)
+        self.assertEqual(len(gen_cases.replay([lines[0], wrong_code] + lines[2:])), 1)
+        self.assertEqual(len(gen_cases.replay([lines[0], wrong_place] + lines[2:])), 1)
+        self.assertEqual(len(gen_cases.replay([lines[0], unplaced] + lines[2:])), 1)
         self.assertNotEqual(gen_cases.replay(lines[:-1]), [])
-
 
 if __name__ == "__main__":
     unittest.main()

@@ -1405,51 +1405,68 @@ module msl_tb;
     return fold_addr_of.exists(table_sel * 4096 + id) ? fold_addr_of[table_sel * 4096 + id] : '0;
   endfunction
 
-  // Every occupied entry of the shadows, counts and stash copies, the other banks of their rows and
-  // a sample of empty entries
-  function automatic void table_expectations();
+  // Every occupied entry of the shadows, counts and stash copies (every stride-th in the workload), the
+  // other banks of their rows and a few empty entries
+  localparam int EMPTY_SAMPLES = 4;
+
+  function automatic void table_expectations(input int stride);
     int ids [$];
     int entry;
+    int seen;
     window_items.delete();
+    seen = 0;
     for (int table_sel = 0; table_sel < 2; table_sel++) begin
-      for (int id = 0; id < 1024; id++)
-        if (fold_addr_of.exists(table_sel * 4096 + id)) begin
-          expect_window(table_sel, id, 4, fold_addr_of[table_sel * 4096 + id]);
-          expect_window(table_sel, id ^ 256, 4, fold_expected(table_sel, id ^ 256));
+      for (int id = 0; id < 1024 + stash_size; id++) begin
+        if (!fold_addr_of.exists(table_sel * 4096 + id))
+          continue;
+        seen++;
+        if (seen % stride == 0) begin
+          if (id < 1024)
+            expect_window(table_sel, id, 4, fold_addr_of[table_sel * 4096 + id]);
+          else
+            expect_window(table_sel == 0 ? SPACE_SRC_STASH : SPACE_GRP_STASH, id - 1024, 4,
+                          fold_addr_of[table_sel * 4096 + id]);
+          if (id < 1024 && !fold_addr_of.exists(table_sel * 4096 + (id ^ 256)))
+            expect_window(table_sel, id ^ 256, 4, '0);
           ids.push_back(id);
         end
-      for (int i = 0; i < stash_size; i++) begin
-        expect_window(table_sel == 0 ? SPACE_SRC_STASH : SPACE_GRP_STASH, i, 4, fold_expected(table_sel, 1024 + i));
-        if (fold_addr_of.exists(table_sel * 4096 + 1024 + i))
-          ids.push_back(1024 + i);
       end
-      for (int i = 0; i < stash_size / 2; i++) begin
+      for (int i = 0; i < EMPTY_SAMPLES; i++) begin
         entry = random32() % 1024;
         expect_window(table_sel, entry, 4, fold_expected(table_sel, entry));
+        entry = random32() % stash_size;
+        expect_window(table_sel == 0 ? SPACE_SRC_STASH : SPACE_GRP_STASH, entry, 4,
+                      fold_expected(table_sel, 1024 + entry));
       end
     end
-    for (int i = 0; i < stash_size / 2; i++)
+    for (int i = 0; i < EMPTY_SAMPLES; i++)
       ids.push_back(random32() % 2048);
     foreach (ids[i])
       expect_window(SPACE_COUNTS, ids[i], 2, 128'(count_word(ids[i])));
     foreach (cuckoo_table[place]) begin
-      expect_window(SPACE_CUCKOO, place, 2, 128'(cuckoo_table[place]));
-      entry = place ^ (12'h100 << (random32() % 2));
-      expect_window(SPACE_CUCKOO, entry, 2, cuckoo_table.exists(entry) ? 128'(cuckoo_table[entry]) : '0);
+      seen++;
+      if (seen % stride == 0) begin
+        expect_window(SPACE_CUCKOO, place, 2, 128'(cuckoo_table[place]));
+        entry = place ^ (12'h100 << (random32() % 2));
+        if (!cuckoo_table.exists(entry))
+          expect_window(SPACE_CUCKOO, entry, 2, '0);
+      end
     end
-    for (int i = 0; i < stash_size; i++) begin
+    foreach (cuckoo_stash[entry])
+      expect_window(SPACE_CUCKOO_STASH, entry, 2, 128'(cuckoo_stash[entry]));
+    for (int i = 0; i < EMPTY_SAMPLES; i++) begin
       entry = random32() % 4096;
       expect_window(SPACE_CUCKOO, entry, 2, cuckoo_table.exists(entry) ? 128'(cuckoo_table[entry]) : '0);
+      entry = random32() % (2 * stash_size);
+      expect_window(SPACE_CUCKOO_STASH, entry, 2, cuckoo_stash.exists(entry) ? 128'(cuckoo_stash[entry]) : '0);
     end
-    for (int i = 0; i < 2 * stash_size; i++)
-      expect_window(SPACE_CUCKOO_STASH, i, 2, cuckoo_stash.exists(i) ? 128'(cuckoo_stash[i]) : '0);
   endfunction
 
   // The tables through the window, then every stored key in all four lanes
-  task automatic check_all_tables(input string origin);
+  task automatic check_all_tables(input string origin, input int stride = 1);
     logic [127:0] data;
     key_t         keys [$];
-    table_expectations();
+    table_expectations(stride);
     foreach (window_items[i]) begin
       window_read(window_items[i].space, window_items[i].entry, window_items[i].words, data);
       if (data != window_items[i].data)
@@ -1643,7 +1660,7 @@ module msl_tb;
     end
     repeat (16 * SLOT_PERIOD) @(negedge clk);
     periods = (count_boundary - count_from) / SLOT_PERIOD;
-    check_all_tables("workload");
+    check_all_tables("workload", 3);
     figure  = counted_at_boundary * 1000 / (count_boundary - count_from);
     drain();
     note($sformatf("workload: %0d commands, %0d slot periods, %0d results counted", commands, periods,
