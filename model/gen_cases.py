@@ -724,16 +724,32 @@ def case_stash_fill():
         case.probe(*key)
 
     # Freed entries given out again, lowest first
+    later = []
     for number, key in enumerate(gone[:4]):
         vlan = (key[0] + 1) & 0xFFF
-        case.insert(vlan, sources[4 + size + number % 2], key[2], 0x3000 + number,
-                    expect=None)
-        case.insert(vlan, key[1], groups[4 + size + number % 2], 0x3100 + number,
-                    expect=None)
+        for added in ((vlan, sources[4 + size + number % 2], key[2]),
+                      (vlan, key[1], groups[4 + size + number % 2])):
+            if case.insert(*added, 0x3000 + number).code == msl.INSERTED:
+                later.append(added)
     for key in keys + shared:
         case.probe(*key)
     for source in sources:
         case.probe(keys[0][0], source, groups[4 + size])
+
+    # The complements are alike too, so after the tables are emptied they take the same entries
+    # and every address bit of every entry has held both values
+    stored = [key for key in keys + shared if key not in gone]
+    stored += [record for record in later]
+    for key in stored:
+        case.delete(*key, expect=msl.DELETED)
+    mask = (1 << 128) - 1
+    for number, (vlan, source, group) in enumerate(keys):
+        result = case.insert(vlan, source ^ mask, group ^ mask, 0x4000 + number, expect=msl.INSERTED)
+        if number >= 4:
+            assert result.source_id == result.group_id == msl.STASH_BASE + number - 4
+    for vlan, source, group in keys:
+        case.probe(vlan, source ^ mask, group ^ mask, hit=1)
+        case.probe(vlan, source, group, hit=0, status=3)
     return case
 
 
