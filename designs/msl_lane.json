@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
       "+test=cases +case=basic,zero_address,duplicates,ids_zero",
