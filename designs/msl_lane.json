@@ -58,11 +58,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 14,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
       "+test=cases +case=basic,zero_address,duplicates,ids_zero",
       "+test=cases +case=fold_fill,cuckoo_fill,moves",
+      "+test=cases +case=stash_fill,paths",
       "+test=directed",
       "+test=resets",
       "+test=xcheck"
