@@ -1351,12 +1351,16 @@ module msl_tb;
     if (data != key.grp)
       fail($sformatf("%s: group fold entry %0d holds %032h", origin, outcome.gid, data));
     window_read(SPACE_COUNTS, outcome.sid, 2, data);
-    count = fold_count.exists({1'b0, key.src}) ? fold_count[{1'b0, key.src}] : 0;
+    count = 0;
+    if (fold_count.exists({1'b0, key.src}))
+      count = fold_count[{1'b0, key.src}];
     if (data[12:0] != 13'(count) || data[63:39] != '0)
       fail($sformatf("%s: count word of ID %0d is %010h, source count should be %0d", origin, outcome.sid,
                      data[38:0], count));
     window_read(SPACE_COUNTS, outcome.gid, 2, data);
-    count = fold_count.exists({1'b1, key.grp}) ? fold_count[{1'b1, key.grp}] : 0;
+    count = 0;
+    if (fold_count.exists({1'b1, key.grp}))
+      count = fold_count[{1'b1, key.grp}];
     if (data[25:13] != 13'(count) || data[63:39] != '0)
       fail($sformatf("%s: count word of ID %0d is %010h, group count should be %0d", origin, outcome.gid,
                      data[38:0], count));
@@ -1402,7 +1406,11 @@ module msl_tb;
   endfunction
 
   function automatic logic [127:0] fold_expected(input int table_sel, input int id);
-    return fold_addr_of.exists(table_sel * 4096 + id) ? fold_addr_of[table_sel * 4096 + id] : '0;
+    logic [127:0] value;
+    value = '0;
+    if (fold_addr_of.exists(table_sel * 4096 + id))
+      value = fold_addr_of[table_sel * 4096 + id];
+    return value;
   endfunction
 
   // Every occupied entry of the shadows, counts and stash copies (every stride-th in the workload), the
@@ -1456,9 +1464,15 @@ module msl_tb;
       expect_window(SPACE_CUCKOO_STASH, entry, 2, 128'(cuckoo_stash[entry]));
     for (int i = 0; i < EMPTY_SAMPLES; i++) begin
       entry = random32() % 4096;
-      expect_window(SPACE_CUCKOO, entry, 2, cuckoo_table.exists(entry) ? 128'(cuckoo_table[entry]) : '0);
+      if (cuckoo_table.exists(entry))
+        expect_window(SPACE_CUCKOO, entry, 2, 128'(cuckoo_table[entry]));
+      else
+        expect_window(SPACE_CUCKOO, entry, 2, '0);
       entry = random32() % (2 * stash_size);
-      expect_window(SPACE_CUCKOO_STASH, entry, 2, cuckoo_stash.exists(entry) ? 128'(cuckoo_stash[entry]) : '0);
+      if (cuckoo_stash.exists(entry))
+        expect_window(SPACE_CUCKOO_STASH, entry, 2, 128'(cuckoo_stash[entry]));
+      else
+        expect_window(SPACE_CUCKOO_STASH, entry, 2, '0);
     end
   endfunction
 
@@ -1739,7 +1753,9 @@ module msl_tb;
     logic [127:0] data;
     int           count;
     window_read(SPACE_COUNTS, outcome.sid, 2, data);
-    count = fold_count.exists({1'b0, key.src}) ? fold_count[{1'b0, key.src}] : 0;
+    count = 0;
+    if (fold_count.exists({1'b0, key.src}))
+      count = fold_count[{1'b0, key.src}];
     if (data[12:0] != 13'(count))
       fail($sformatf("%s: source count of ID %0d is %0d after the delete, expected %0d", origin, outcome.sid,
                      data[12:0], count));
@@ -1749,7 +1765,9 @@ module msl_tb;
         fail($sformatf("%s: source fold entry %0d holds %032h after its last key went", origin, outcome.sid, data));
     end
     window_read(SPACE_COUNTS, outcome.gid, 2, data);
-    count = fold_count.exists({1'b1, key.grp}) ? fold_count[{1'b1, key.grp}] : 0;
+    count = 0;
+    if (fold_count.exists({1'b1, key.grp}))
+      count = fold_count[{1'b1, key.grp}];
     if (data[25:13] != 13'(count))
       fail($sformatf("%s: group count of ID %0d is %0d after the delete, expected %0d", origin, outcome.gid,
                      data[25:13], count));
