@@ -68,12 +68,6 @@ modes  = ["func"]
 reason = "outside pins, each synchronized by two flops in its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift every flop takes its scan input, so no reset reaches a synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_front.request", "u_reg_front.request_sequence"]
 reason = "register port request level and sequence bit, reg_clk to clk"
