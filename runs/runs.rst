@@ -20,6 +20,7 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 08    top, lane clock delays    detailed route  -135.2    -7,188     -15.8     n/r       0      230,734 cell  this table
 09    lane at 63%, sign-off     sign-off        +3.6 (S)  0          +5.5 (S)  none      0      43,791 die    r07_lane_whole_signoff
 10    top, trunks and engine    detailed route  -102.5    -3,826     +2.7 (F)  none      0      n/r           r08_top_clock_and_engine
+11    both, whole sign-off      sign-off        -104.3 S  n/r        pass (S)  none      0      see csv       r09_whole_signoff
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over
