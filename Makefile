@@ -199,10 +199,20 @@ $(addprefix layout-checks-,$(BLOCKS)): layout-checks-%: $(BUILD)/%/6_final.gds
 $(addprefix equiv-final-,$(BLOCKS)): equiv-final-%: $(BUILD)/%/6_final.odb
 	$(MAKE) --no-print-directory equiv-$* $*_NETLIST=$(BUILD)/$*/6_final.v
 
+# The write bus checks of the testbench against good and bad bus sequences
+.PHONY: bench-checks
+bench-checks:
+	@mkdir -p $(BUILD)/bench-checks
+	@printf '%s\n' $(abspath tb/msl_bus_check.sv tb/msl_bus_check_test.sv) > $(BUILD)/bench-checks/files.f
+	@cd $(BUILD)/bench-checks && $(call sim_command,files.f,msl_bus_check_test,1) > run.log 2>&1 \
+	  || { cat run.log; exit 1; }
+	@grep -E '^(ok|FAIL|PASS)' $(BUILD)/bench-checks/run.log
+	@grep -q '^PASS write bus checks' $(BUILD)/bench-checks/run.log
+
 # Steps in order; every step runs, and the run fails if any step failed.
 # Coverage and mutants join the bench from RTL freeze on.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS ?= model-test lint synth \
+CI_STEPS ?= model-test lint bench-checks synth \
             ci-bench-msl_lane ci-bench-msl_top early-msl_lane early-msl_top \
             place-msl_lane early-placed-msl_lane check-floorplan-msl_lane check-floorplan-refuses \
             scan-msl_lane scan-refuses \

@@ -61,6 +61,7 @@
     "top": "msl_tb",
     "files": [
       "tb/msl_tb_pkg.sv",
+      "tb/msl_bus_check.sv",
       "tb/msl_tb.sv"
     ],
     "inc": [],

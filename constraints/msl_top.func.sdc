@@ -66,6 +66,21 @@ set_output_delay {*}$core -max 300 $results
 set_output_delay {*}$core -min 0   $results
 
 # ----------------------------------------------------------------------------
+# Lane write bus (clk)
+# ----------------------------------------------------------------------------
+
+# The engine loads the bus data at least two edges before it raises an enable
+# and changes it only while both enables are low, and a lane uses its pin
+# registers only behind a registered enable. The data lines into the lanes are
+# therefore two-cycle paths. The enables stay single-cycle paths, and the
+# testbench checks the rule on the bus in every run.
+set write_data [get_pins {u_lane*/wr_fold_table u_lane*/wr_fold_id[*] u_lane*/wr_fold_data[*]
+                          u_lane*/wr_cuckoo_stash u_lane*/wr_cuckoo_way[*] u_lane*/wr_cuckoo_index[*]
+                          u_lane*/wr_cuckoo_data[*]}]
+set_multicycle_path -setup 2 -through $write_data
+set_multicycle_path -hold  1 -through $write_data
+
+# ----------------------------------------------------------------------------
 # North register port (reg_clk)
 # ----------------------------------------------------------------------------
 

@@ -387,6 +387,16 @@ the same cycles. A key before the slot therefore sees none of its writes, and
 a key after it sees all of them. A lookup and a write never meet on one macro
 in one cycle, because the slot cycle carries no lookup.
 
+The engine loads the bus data (every ``wr_fold_*`` and ``wr_cuckoo_*`` line
+except the two enables) at least two edges before it raises an enable, and
+changes it only while both enables are low. A lane's pin registers take the
+data at every edge, but the lane uses them only behind a registered enable.
+The data lines from the engine to the lane pins are therefore timed as
+two-cycle paths, while the enables are single-cycle paths. This gives the
+bus to lane 3, about 600 um from the engine, a second period. A testbench
+check on the bus fails any cycle in which the data changes while an enable
+is 1.
+
 A second slot within a write's hold (a slot in cycle 1) captures the same bus
 again and repeats the same writes one edge later, which is harmless. A slot
 while the bus is idle commits nothing. Writes during a lane's clearing after
