@@ -5,7 +5,8 @@ Antigorite-MSL Design Review
 The plan was reviewed before design work from the specification and the plan
 alone. The review worked concrete cases through it, recomputed its budgets
 and reported only faults that it could show. A second review of the port
-budgets added rows 13 and 14. Each fault, its fix in the Antigorite-MSL
+budgets added rows 13 and 14, and row 15 comes from the project's own
+sign-off run of the top. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
 Tests are runs of the testbench with the named ``+test`` argument. The
 status gives the result of the last run of each test or check on the layouts
@@ -136,4 +137,12 @@ is still open.
 |     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | budgets    |
 |     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | open       |
 |     | miss.                                        |              |                                          | timing script              |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 15  | Write bus to lane 3 longer than a period.    | Target       | The engine loads the bus data two edges  | Top's sign-off timing, the | passes     |
+|     | The bus runs about 600 um from the engine's  | (setup at    | before it raises an enable and holds it  | flat timing script, and    | (bench,    |
+|     | registers to lane 3 through three repeater   | SS)          | while an enable is up, so the data lines | the testbench's bus check  | top        |
+|     | segments in the channels. Extracted at       |              | are two-cycle paths into the lanes (plan | in every run (make         | timing)    |
+|     | sign-off, the data reached u_lane3 104 ps    |              | section 6). Found by the project's own   | bench-checks shows the     |            |
+|     | late (run 11), while the flow's estimate     |              | sign-off run.                            | check catching bad bus     |            |
+|     | showed 5 ps.                                 |              |                                          | sequences)                 |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
