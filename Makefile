@@ -168,6 +168,7 @@ $(BUILD)/msl_lane/sources.toml: scripts/lane_power_sources.py $(BUILD)/msl_top/2
 -include scripts/scan.mk
 -include scripts/measure.mk
 -include scripts/power.mk
+-include scripts/ir.mk
 -include eco/eco.mk
 
 # ----------------------------------------------------------------------------
@@ -199,15 +200,27 @@ $(addprefix layout-checks-,$(BLOCKS)): layout-checks-%: $(BUILD)/%/6_final.gds
 $(addprefix equiv-final-,$(BLOCKS)): equiv-final-%: $(BUILD)/%/6_final.odb
 	$(MAKE) --no-print-directory equiv-$* $*_NETLIST=$(BUILD)/$*/6_final.v
 
-# The write bus checks of the testbench against good and bad bus sequences
+# The write bus assertions against a legal sequence and three bad ones; each
+# bad one must stop the simulation on its assertion.
+WRITE_RULES_BAD := load_with_send load_while_pending send_in_gap
+
 .PHONY: bench-checks
 bench-checks:
 	@mkdir -p $(BUILD)/bench-checks
-	@printf '%s\n' $(abspath tb/msl_bus_check.sv tb/msl_bus_check_test.sv) > $(BUILD)/bench-checks/files.f
-	@cd $(BUILD)/bench-checks && $(call sim_command,files.f,msl_bus_check_test,1) > run.log 2>&1 \
-	  || { cat run.log; exit 1; }
-	@grep -E '^(ok|FAIL|PASS)' $(BUILD)/bench-checks/run.log
-	@grep -q '^PASS write bus checks' $(BUILD)/bench-checks/run.log
+	@printf '%s\n' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(abspath rtl/msl_clock_gate.v rtl/msl_engine_write.v tb/msl_write_rules_test.sv) \
+	  > $(BUILD)/bench-checks/files.f
+	@cd $(BUILD)/bench-checks && $(call sim_command,files.f,msl_write_rules_test,1) +sequence=legal \
+	  > legal.log 2>&1 || { cat legal.log; echo "FAIL write rules: the legal sequence fails"; exit 1; }
+	@echo "ok   legal sequence passes"
+	@cd $(BUILD)/bench-checks && for bad in $(WRITE_RULES_BAD); do \
+	  if $(call sim_command,files.f,msl_write_rules_test,1) +sequence=$$bad > $$bad.log 2>&1; then \
+	    echo "FAIL write rules: sequence $$bad passed"; exit 1; fi; \
+	  grep -q 'msl_engine_write.v:[0-9]*: .*assertion failed' $$bad.log \
+	    || { tail -5 $$bad.log; echo "FAIL write rules: sequence $$bad failed without its assertion"; exit 1; }; \
+	  echo "ok   $$bad stops on its assertion"; \
+	done
+	@echo "PASS write rules: the legal sequence passes and every bad one is caught"
 
 # Steps in order; every step runs, and the run fails if any step failed.
 # Coverage and mutants join the bench from RTL freeze on.
@@ -243,7 +256,7 @@ ci:
 # Every level from the sources to GDS, the sign-off command on each level,
 # one at a time, the project's own checks, and the ECO with its sign-off.
 # Every step runs, and the run fails if any step failed.
-SIGNOFF_STEPS ?= gds-msl_lane views-msl_lane signoff-msl_lane gds-msl_top signoff-msl_top \
+SIGNOFF_STEPS ?= gds-msl_lane views-msl_lane signoff-msl_lane gds-msl_top signoff-msl_top top-ir \
                  scan flat-timing measure eco eco-signoff
 
 .PHONY: $(addprefix signoff-,$(BLOCKS))

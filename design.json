@@ -61,7 +61,6 @@
     "top": "msl_tb",
     "files": [
       "tb/msl_tb_pkg.sv",
-      "tb/msl_bus_check.sv",
       "tb/msl_tb.sv"
     ],
     "inc": [],

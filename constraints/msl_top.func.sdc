@@ -72,8 +72,9 @@ set_output_delay {*}$core -min 0   $results
 # The engine loads the bus data at least two edges before it raises an enable
 # and changes it only while both enables are low, and a lane uses its pin
 # registers only behind a registered enable. The data lines into the lanes are
-# therefore two-cycle paths. The enables stay single-cycle paths, and the
-# testbench checks the rule on the bus in every run.
+# therefore two-cycle paths. The enables stay single-cycle paths. An
+# assertion in the engine's write registers checks the rule in every RTL run
+# of the testbench.
 set write_data [get_pins {u_lane*/wr_fold_table u_lane*/wr_fold_id[*] u_lane*/wr_fold_data[*]
                           u_lane*/wr_cuckoo_stash u_lane*/wr_cuckoo_way[*] u_lane*/wr_cuckoo_index[*]
                           u_lane*/wr_cuckoo_data[*]}]

@@ -52,7 +52,6 @@
       "rtl/msl_reset.v",
       "rtl/msl_top.v",
       "tb/msl_tb_pkg.sv",
-      "tb/msl_bus_check.sv",
       "tb/msl_tb.sv"
     ],
     "inc": [],

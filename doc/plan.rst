@@ -351,8 +351,9 @@ and stash scans (3S cycles) and the count checks, planning takes at most
 An ID freed by a fold delete is not given to a new address within nine
 cycles of its delete write, so no lookup still in a lane can pair the old
 address with the new meaning. One write per slot makes this true by
-construction, because writes are at least 11 cycles apart (section 6), and a
-testbench assertion checks it.
+construction, because writes are at least 11 cycles apart (section 6). An
+assertion in the engine's write registers checks that no write is sent
+before the gap after the last transfer has run out.
 
 6 Write protocol at the slot
 ============================
@@ -393,9 +394,9 @@ changes it only while both enables are low. A lane's pin registers take the
 data at every edge, but the lane uses them only behind a registered enable.
 The data lines from the engine to the lane pins are therefore timed as
 two-cycle paths, while the enables are single-cycle paths. This gives the
-bus to lane 3, about 600 um from the engine, a second period. A testbench
-check on the bus fails any cycle in which the data changes while an enable
-is 1.
+bus to lane 3, about 600 um from the engine, a second period. An assertion
+in the engine's write registers fails any load of the bus data while a
+write is pending or sent, in every RTL run of the testbench.
 
 A second slot within a write's hold (a slot in cycle 1) captures the same bus
 again and repeats the same writes one edge later, which is harmless. A slot

@@ -123,4 +123,16 @@ module msl_engine_write (
     end
   end
 
+  // Bus rules
+  // The data is loaded only while no write is pending or being sent, so it
+  // stands two edges before its enable (the lanes take it as a two-cycle
+  // path), and a write is sent only once the gap after the last transfer
+  // has run out, which keeps a freed ID out of use for nine cycles.
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!((load_fold | load_cuckoo) & (send | wr_fold_en | wr_cuckoo_en)));
+      assert (!(send & ~idle));
+    end
+  end
+
 endmodule

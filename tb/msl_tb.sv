@@ -132,26 +132,6 @@ module msl_tb;
     .scan_out      (scan_out)
   );
 
-  // Write bus as the lanes see it
-  int bus_violations;
-  int bus_violations_seen = 0;
-
-  msl_bus_check u_bus_check (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .key_slot     (dut.u_lane0.key_slot),
-    .fold_en      (dut.u_lane0.wr_fold_en),
-    .fold_table   (dut.u_lane0.wr_fold_table),
-    .fold_id      (dut.u_lane0.wr_fold_id),
-    .fold_data    (dut.u_lane0.wr_fold_data),
-    .cuckoo_en    (dut.u_lane0.wr_cuckoo_en),
-    .cuckoo_stash (dut.u_lane0.wr_cuckoo_stash),
-    .cuckoo_way   (dut.u_lane0.wr_cuckoo_way),
-    .cuckoo_index (dut.u_lane0.wr_cuckoo_index),
-    .cuckoo_data  (dut.u_lane0.wr_cuckoo_data),
-    .violations   (bus_violations)
-  );
-
   // ==========================================================================
   // Errors and run end
   // ==========================================================================
@@ -191,12 +171,6 @@ module msl_tb;
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
   endtask
-
-  always @(negedge clk)
-    if (bus_violations != bus_violations_seen) begin
-      fail($sformatf("write bus check: %0d new violations (BUS CHECK lines)", bus_violations - bus_violations_seen));
-      bus_violations_seen = bus_violations;
-    end
 
   always @(negedge clk)
     if (errors > MAX_ERRORS) begin
