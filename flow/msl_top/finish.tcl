@@ -48,7 +48,20 @@ foreach port [get_ports {key* scan_in*}] {
 }
 puts "Surplus hold buffers on port paths: [llength $surplus]"
 
-if {[llength $surplus] > 0} {
+# Lane clock pins on extracted wires
+# The pins were aligned on global-route estimates, and extraction moved them
+# by up to 25 ps. An early lane captures its keys early against the top's
+# port budgets, so a pin more than half a delay buffer early gets buffers.
+set insertion [lane_insertion $lane_views SS]
+set target [expr {[mean_register_arrival clk] - $insertion}]
+foreach name $lane_names { set extracted($name) [clock_arrival $name/clk] }
+set early {}
+foreach name $lane_names {
+  utl::info FLW 317 [format "%s clock pin at %.1f ps extracted, aim %.1f ps." $name $extracted($name) $target]
+  if {$target - $extracted($name) > 9.0} { lappend early $name }
+}
+
+if {[llength $surplus] + [llength $early] > 0} {
   set touched {}
   foreach buffer $surplus {
     foreach pin {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $buffer/$pin]]] }
@@ -56,7 +69,22 @@ if {[llength $surplus] > 0} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
   global_route -start_incremental
-  remove_buffers [get_cells $surplus]
+  if {[llength $surplus] > 0} {
+    remove_buffers [get_cells $surplus]
+  }
+  set trunks [get_cells *_clock_trunk*]
+  unset_dont_touch $trunks
+  estimate_parasitics -placement
+  foreach name $early {
+    set aim [expr {$target - ($extracted($name) - [clock_arrival $name/clk])}]
+    set before [get_cells -quiet ${name}_clock_delay*]
+    delay_lane_clocks [list $name] $insertion clk BUFx4f_ASAP7_75t_L $aim
+    foreach buffer [get_cells -quiet ${name}_clock_delay*] {
+      if {[lsearch -exact $before $buffer] >= 0} { continue }
+      foreach pin {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/$pin]]] }
+    }
+  }
+  set_dont_touch $trunks
   detailed_placement
   set block [ord::get_db_block]
   foreach name [lsort -unique $touched] {

@@ -17,10 +17,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.896 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-# M9 straps of each rail every 12.5 um, so that every assumed 16 um bump
-# (each rail on a 50 um grid) has at least one strap of its own rail under it.
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 4.91
+# M8 and M9 carry each bump's current across to the lanes' crossings. With
+# 1.6 um straps at 21.6 and 12.5 um the top's own drop was near 10% even with
+# the lanes' current spread over their crossings, so both layers are now
+# about 60% covered, in straps of 2 um, the widest that M8 allows.
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.3   -pitch 6.6  -offset 1.0
+# M9 straps of each rail every 6.25 um, so that every assumed 16 um bump
+# (each rail on a 50 um grid) has two or three straps of its own rail under it.
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
