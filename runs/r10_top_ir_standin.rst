@@ -116,10 +116,47 @@ Widening M8 to 6.4 um at 21.6 um (59% of the layer for both rails) and M9
 to 4.0 um at 12.5 um (64%) more than halves the drop, and landing each bump
 on 16 um of its strap halves it again, to 2.1 to 2.2% at the crossings.
 That meets the 3% that the plan shares between the lane (0.8%) and the top
-(2.2%), but the stand-in's sum still misses 2.2%. Closing it also needs
-denser feeds: M9 of each rail on a 6.25 um pitch so that two or three of
+(2.2%). A sum within 2.2% as well would need denser feeds: M9 of each rail on a 6.25 um pitch so that two or three of
 its straps pass under every bump, or a bump array that reaches the south
 and east edges.
+
+Grid change
+===========
+
+The stand-in first judged the sum of the top's and the lane's drop against
+the top's 2.2%. The plan shares the specification's 3% per rail as 0.8%
+inside a lane and 2.2% in the top's grid, so it now judges the top's grid
+(at the lane feeds and at the top's own cells) against 2.2% and the sum
+against 3%. M8 allows straps of 2 um at most (the flow stopped on PDN-0107
+at 7.2 um), so both upper layers went to 2 um straps at about 60% cover: M8
+at a 6.6 um pitch and each rail's M9 at 6.25 um, so that two or three
+straps of a rail pass under every bump. The generated feed points lie every
+4 um along each such strap under the 16 um pad. The figures on the new
+layout (sign-off run ``--only ir,grid`` into ``build/signoff/top_ir``, then
+``make top-ir`` on its database) are in the next table.
+
+==================================  ===========  ===========
+Figure                              VDD          VSS
+==================================  ===========  ===========
+Command's ir check                  5.817%       7.958%
+Stand-in, top grid at lane feeds    0.793%       1.540%
+Stand-in, top cells                 1.065%       1.332%
+Lane's own run                      0.665%       0.706%
+Stand-in sum                        1.458%       2.246%
+==================================  ===========  ===========
+
+::
+
+  PASS top_ir VDD top grid at the lane feeds: 0.793 % (at most 2.2)
+  PASS top_ir VDD lane feeds plus lane: 1.458 % (at most 3.0)
+  PASS top_ir VSS top grid at the lane feeds: 1.540 % (at most 2.2)
+  PASS top_ir VSS lane feeds plus lane: 2.246 % (at most 3.0)
+
+The command's figure still rests on its one-column model of each lane
+(its worst points lie at x = 135.612 in lanes 2 and 3), so the row stays
+open in ``signoff/pending`` with a reason that starts with 'tool:', and the
+stand-in runs in ``make signoff`` after the top's sign-off. The stand-in
+took 588 s on 4 threads.
 
 Not run
 =======

@@ -440,6 +440,9 @@ proc port_budget {mode port} {
   if {$mode eq "shift"} {
     return [expr {[regexp {^(key_|wr_|rst_n|scan_in|res_|scan_out)} $port] ? 3000 : ""}]
   }
+  # The write bus data lines are two-cycle paths from the top, so they have a
+  # period more than the enables (plan section 6).
+  if {[regexp {^wr_} $port] && ![regexp {_en$} $port]} { return [expr {450 + 678}] }
   if {[regexp {^(key_slot|wr_|rst_n)} $port]} { return 450 }
   if {[regexp {^(key_|scan_in)} $port]}       { return 320 }
   if {[regexp {^(res_|scan_out)} $port]}      { return 370 }
