@@ -1,7 +1,7 @@
 diff -ruN a/rtl/msl_cuckoo_table.v b/rtl/msl_cuckoo_table.v
---- a/rtl/msl_cuckoo_table.v	2026-12-24 08:47:38.181092036 +0000
-+++ b/rtl/msl_cuckoo_table.v	2026-12-24 08:47:48.313573639 +0000
-@@ -25,6 +25,7 @@
+--- a/rtl/msl_cuckoo_table.v	2026-12-24 22:02:07.522755839 +0000
++++ b/rtl/msl_cuckoo_table.v	2026-12-24 22:02:14.478882046 +0000
+@@ -28,6 +28,7 @@
    input  wire [7:0]  clear_row,
  
    output reg         hit,
@@ -9,15 +9,15 @@ diff -ruN a/rtl/msl_cuckoo_table.v b/rtl/msl_cuckoo_table.v
    output reg  [15:0] index
  );
  
-@@ -100,6 +101,7 @@
+@@ -143,6 +144,7 @@
    // ==========================================================================
  
    wire [3:0]  way_hit;
 +  wire [3:0]  way_parity_error;
    wire [15:0] way_index [0:3];
  
-   genvar way;
-@@ -143,6 +145,7 @@
+   generate
+@@ -174,6 +176,7 @@
          .macro_write      (bank_write),
          .macro_write_data (hold_data),
          .hit              (way_hit[way]),
@@ -25,49 +25,32 @@ diff -ruN a/rtl/msl_cuckoo_table.v b/rtl/msl_cuckoo_table.v
          .index            (way_index[way])
        );
      end
-@@ -174,20 +177,24 @@
+@@ -201,7 +204,7 @@
+   );
+ 
+   // ==========================================================================
+-  // R7: way select
++  // R7: way select and parity
    // ==========================================================================
  
    // A key moved by the update engine can sit in two places for a while, with
--  // the same word in both, so the lowest way wins.
-+  // the same word in both, so the lowest way wins. A way whose word failed
-+  // its parity check never hits, and the stash is not checked.
-   reg  [15:0] select_index;
-   reg         r6_lookup;
-   reg         r5_lookup;
-+  wire [3:0]  way_found;
-   wire        select_clock;
- 
-+  assign way_found = way_hit & ~way_parity_error;
-+
-   always @(*) begin
--    if (way_hit[0]) begin
-+    if (way_found[0]) begin
-       select_index = way_index[0];
--    end else if (way_hit[1]) begin
-+    end else if (way_found[1]) begin
-       select_index = way_index[1];
--    end else if (way_hit[2]) begin
-+    end else if (way_found[2]) begin
-       select_index = way_index[2];
--    end else if (way_hit[3]) begin
-+    end else if (way_found[3]) begin
-       select_index = way_index[3];
-     end else begin
-       select_index = stash_index;
-@@ -205,7 +212,8 @@
+@@ -235,8 +238,12 @@
+     end
    end
  
++  // A word that fails its parity check in any way turns the lookup into a
++  // miss, even where another way or the stash holds the key. The index needs
++  // no mask, since R8 clears it without a hit.
    always @(posedge clk) begin
 -    hit <= (|way_hit) | stash_hit;
-+    hit          <= (|way_found) | stash_hit;
++    hit          <= ((|way_hit) | stash_hit) & ~(|way_parity_error);
 +    parity_error <= |way_parity_error;
    end
  
    msl_clock_gate u_select_gate (
 diff -ruN a/rtl/msl_cuckoo_way.v b/rtl/msl_cuckoo_way.v
---- a/rtl/msl_cuckoo_way.v	2026-12-24 08:47:38.180714969 +0000
-+++ b/rtl/msl_cuckoo_way.v	2026-12-24 10:27:22.107443391 +0000
+--- a/rtl/msl_cuckoo_way.v	2026-12-24 22:02:07.522821603 +0000
++++ b/rtl/msl_cuckoo_way.v	2026-12-24 22:02:07.547881153 +0000
 @@ -18,6 +18,7 @@
    input  wire [63:0] macro_write_data,
  
@@ -131,9 +114,9 @@ diff -ruN a/rtl/msl_cuckoo_way.v b/rtl/msl_cuckoo_way.v
  
    msl_clock_gate u_index_gate (
 diff -ruN a/rtl/msl_lane.v b/rtl/msl_lane.v
---- a/rtl/msl_lane.v	2026-12-24 08:47:38.181496384 +0000
-+++ b/rtl/msl_lane.v	2026-12-24 08:47:50.437729752 +0000
-@@ -307,6 +307,7 @@
+--- a/rtl/msl_lane.v	2026-12-24 22:02:07.524181793 +0000
++++ b/rtl/msl_lane.v	2026-12-24 22:02:07.539566582 +0000
+@@ -317,6 +317,7 @@
  
    wire        r4_lookup;
    wire        cuckoo_hit;
@@ -141,7 +124,7 @@ diff -ruN a/rtl/msl_lane.v b/rtl/msl_lane.v
    wire [15:0] cuckoo_index;
  
    assign r4_lookup = r4_valid & ~r4_slot & ~r4_cleared & source_found & group_found;
-@@ -327,6 +328,7 @@
+@@ -339,6 +340,7 @@
      .clear_write     (clear_write),
      .clear_row       (clear_row),
      .hit             (cuckoo_hit),
@@ -149,7 +132,7 @@ diff -ruN a/rtl/msl_lane.v b/rtl/msl_lane.v
      .index           (cuckoo_index)
    );
  
-@@ -432,22 +434,23 @@
+@@ -444,22 +446,23 @@
    // ==========================================================================
  
    msl_lane_result u_result (
@@ -190,8 +173,8 @@ diff -ruN a/rtl/msl_lane.v b/rtl/msl_lane.v
  
  endmodule
 diff -ruN a/rtl/msl_lane_result.v b/rtl/msl_lane_result.v
---- a/rtl/msl_lane_result.v	2026-12-24 08:47:38.181332877 +0000
-+++ b/rtl/msl_lane_result.v	2026-12-24 08:47:48.313962818 +0000
+--- a/rtl/msl_lane_result.v	2026-12-24 22:02:07.524342655 +0000
++++ b/rtl/msl_lane_result.v	2026-12-24 22:02:07.544343479 +0000
 @@ -15,6 +15,7 @@
    input  wire        source_miss,
    input  wire        group_miss,
@@ -209,9 +192,35 @@ diff -ruN a/rtl/msl_lane_result.v b/rtl/msl_lane_result.v
      end
    end
  
+diff -ruN a/doc/integration.rst b/doc/integration.rst
+--- a/doc/integration.rst	2026-12-24 22:02:07.525793135 +0000
++++ b/doc/integration.rst	2026-12-24 22:02:38.010811064 +0000
+@@ -205,14 +205,14 @@
+ 8 Parity change
+ ===============
+ 
+-After sign-off, one change will arrive as an ECO on the signed-off lane.
+-Each lane will check the parity bit of the cuckoo entries that it reads,
+-which the engine already writes, and report a bad entry as a miss with
+-status bit 3 set. The change sits in R6 beside the cuckoo macros, where
+-120 ps of setup slack are kept for it. The outline, the pins, the macro
+-placement, the 9-cycle latency and the abstract (LEF) stay as they are, and
+-the four lanes keep one abstract. The ECO meets the same limits as the
+-frozen design at both levels, including flat timing.
++After sign-off, one change arrived as an ECO on the signed-off lane. Each
++lane checks the parity bit of the cuckoo entries that it reads, which the
++engine already writes, and reports a bad entry as a miss with status bit 3
++set (Interface Specification, section 2.5). The change sits in R6 beside the
++cuckoo macros, where 120 ps of setup slack were kept for it. The outline,
++the pins, the macro placement, the 9-cycle latency and the abstract (LEF)
++stay as they are, and the four lanes keep one abstract. The ECO must meet
++the same limits as the frozen design at both levels, including flat timing.
+ 
+ For the chip, the ECO brings a new netlist, GDS, SPEF and Liberty of both
+ levels, and no change of pins, budgets or floorplan. The chip re-reads those
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-24 08:47:38.182247392 +0000
-+++ b/doc/interface.rst	2026-12-24 09:18:30.194770215 +0000
+--- a/doc/interface.rst	2026-12-24 22:02:07.525871441 +0000
++++ b/doc/interface.rst	2026-12-24 22:02:32.781970707 +0000
 @@ -94,8 +94,7 @@
  0    source missed  The source is in neither its four candidate slots nor the source stash
  1    group missed   The group is in neither its four candidate slots nor the group stash
@@ -222,7 +231,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ===  =============  ======================================================================
  
  2.3 Result rules
-@@ -109,7 +108,8 @@
+@@ -109,14 +108,16 @@
  ====  ==================================================  =========  =========  ====================================
  1     ``key_slot`` = 1 in the key's cycle                 0          0          4'b0100
  2     Lane clearing its tables after reset (section 6.1)  0          0          4'b0011
@@ -232,9 +241,23 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ====  ==================================================  =========  =========  ====================================
  
  Under rule 3 an all-zero source or group always misses, because zero marks an
-@@ -145,11 +145,22 @@
- 2.5 Parity change
- -----------------
+ empty fold entry. ``hit`` is 1 when the source and the group are both found
+ and a cuckoo entry with valid bit 1 and key {vlan, source ID, group ID} is
+ found, either at the key's candidate index in one of the four ways or in the
+-cuckoo stash. ``index`` is then bits 27:12 of that entry, and otherwise 0. A
++cuckoo stash, and no cuckoo word read for the key fails its parity check
++(section 2.5). ``index`` is then bits 27:12 of that entry, and otherwise 0. A
+ fold miss forces ``hit`` = 0 and ``index`` = 0. The IDs, the hashes and the
+ entry format are given in the Design Plan, sections 2 and 3.
+ 
+@@ -142,14 +143,24 @@
+ * An ID is never given to a new address while a key that read the old
+   address is still in a lane.
+ 
+-2.5 Parity change
+------------------
++2.5 Parity check
++----------------
  
 -The frozen design reads status bit 3 as 0. A later change, delivered as an
 -ECO, will make each lane check the parity bit of the cuckoo entries that it
@@ -242,27 +265,26 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 -given with the change. Ports, latency and every other rule stay as they
 -are.
 +A lookup under rule 3 reads one 64-bit word in each of the four cuckoo ways,
-+at the key's candidate index. Each word is checked for even parity, so it
-+passes when the XOR of all its 64 bits is 0. The engine writes every word
-+with bit 63 set to the XOR of bits 62:0, and an empty word (all zeros)
-+passes. The check follows these rules:
++at the key's candidate index. Each word is checked for even parity, and it
++passes when the XOR of all its 64 bits is 0. The engine writes bit 63 of
++every word as the XOR of bits 62:0, and an empty word (all zeros) passes.
 +
-+* A way whose word fails never hits, whatever its valid bit and key fields
-+  hold. The key can still hit in another way or in the cuckoo stash, and
-+  then returns that entry's index.
-+* Status bit 3 is set when at least one of the four words fails, whether or
-+  not the key hits.
-+* The cuckoo stash is held in flip-flops and is not checked.
-+* No cuckoo word is read under rules 1 and 2 or after a fold miss, so those
-+  results keep bit 3 at 0.
++When at least one of the four words fails, the lookup is a miss whatever the
++ways and the cuckoo stash hold: ``hit`` = 0, ``index`` = 0 and status bit 3
++is 1. The other status bits follow rule 3. Status bit 3 is therefore never 1
++together with a hit. When all four words pass, bit 3 is 0.
 +
-+The check adds no cycle, and the ports and every other rule are unchanged.
++The cuckoo stash is held in flip-flops and is not checked. No cuckoo word is
++read under rules 1 and 2 or after a fold miss, so those results keep bit 3
++at 0. A word with an even number of flipped bits passes and is used as it
++reads. The check was added to the signed-off lane as an ECO. It adds no
++cycle, and the ports and every other rule are unchanged.
  
  3 Register port
  ===============
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-24 08:47:38.182489316 +0000
-+++ b/doc/plan.rst	2026-12-24 09:18:30.194182983 +0000
+--- a/doc/plan.rst	2026-12-24 22:02:07.527521185 +0000
++++ b/doc/plan.rst	2026-12-24 22:02:49.249691972 +0000
 @@ -101,8 +101,10 @@
  
  An entry matches a key when its valid bit is 1 and bits 61:28 equal the key,
@@ -270,22 +292,24 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 -parity is also zero. The frozen design carries the parity bit without
 -checking it.
 +parity is also zero. Every cuckoo word that a lookup reads is checked for
-+even parity. A word that fails never hits, and the result reports it in
-+status bit 3 (Interface Specification, section 2.5). Stash entries are
++even parity, and a lookup that reads a failing word misses and sets status
++bit 3 (Interface Specification, section 2.5). The stash entries are
 +flip-flops and are not checked.
  
  2.4 Shadows and counts
  ----------------------
-@@ -201,16 +203,20 @@
+@@ -200,17 +202,22 @@
+        macro addresses, or the held write when R4 holds the slot.  region
         Cuckoo stash compare (2S entries). Key copies beside each
         way
- R6     Cuckoo read and 35-bit compare in each bank, then bank      Cuckoo pin channels    490 ps, 120 ps of slack kept
+-R6     Cuckoo read and 35-bit compare in each bank, then bank      Cuckoo pin channels    490 ps, 120 ps of slack kept
 -       select per way. Each way's hit and index registered
 -R7     Way select, merged with the stash hit and the fold misses   Cuckoo region          450 ps
-+       select per way. Parity of each way's selected word. Each
-+       way's hit, parity error and index registered
-+R7     Way select of the ways without a parity error, merged with  Cuckoo region          450 ps
-+       the stash hit and the fold misses. Parity errors merged
++R6     Cuckoo read, 35-bit compare and parity in each bank, then   Cuckoo pin channels    490 ps, 120 ps of slack kept
++       bank select per way. Each way's hit, parity error and
++       index registered
++R7     Way select, merged with the stash hit and the fold misses.  Cuckoo region          450 ps
++       A parity error in any way clears the hit
  R8     Status and result formation                                 East strip             400 ps
  R9     Output registers                                            East edge              270 ps from clock pin to output pin
  =====  ==========================================================  =====================  =======================================
@@ -295,10 +319,11 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  120 ps of setup slack at SS after routing, and the cuckoo pin channels are
 -placed below 55% local density. The parity tree of that change runs beside
 -the 35-bit compare and joins it in the last gate before the R6 registers.
-+placed below 55% local density. The parity tree of each way runs beside the
-+35-bit compare on the word of the selected bank and ends in a register of
-+its own, so the compare path gains no gate. The parity errors mask the way
-+hits in R7. The check was added to the frozen lane as an ECO (section 11).
++placed below 55% local density. The parity tree of each bank runs beside its
++35-bit compare, and each way's parity error ends in a register of its own
++rather than in the last gate of the compare. The routed lane kept 50 ps at
++R6 instead of 120 ps, and this keeps the compare path as it was. The errors
++of the four ways clear the hit in R7, which has the slack for one more gate.
  Work may move between stages as long as the latency stays exactly nine
  cycles and no budget above is exceeded.
  

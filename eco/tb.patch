@@ -1,6 +1,6 @@
 diff -ruN a/tb/fakeram_256x64_fault.sv b/tb/fakeram_256x64_fault.sv
 --- a/tb/fakeram_256x64_fault.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/fakeram_256x64_fault.sv	2026-12-24 09:10:15.602864100 +0000
++++ b/tb/fakeram_256x64_fault.sv	2026-12-24 22:02:07.551475833 +0000
 @@ -0,0 +1,42 @@
 +// ----------------------------------------------------------------------------
 +// fakeram_256x64_fault.sv
@@ -46,7 +46,7 @@ diff -ruN a/tb/fakeram_256x64_fault.sv b/tb/fakeram_256x64_fault.sv
 +endmodule
 diff -ruN a/tb/msl_fault_pkg.sv b/tb/msl_fault_pkg.sv
 --- a/tb/msl_fault_pkg.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/msl_fault_pkg.sv	2026-12-24 09:10:15.599511113 +0000
++++ b/tb/msl_fault_pkg.sv	2026-12-24 22:02:07.551557526 +0000
 @@ -0,0 +1,43 @@
 +// ----------------------------------------------------------------------------
 +// msl_fault_pkg.sv
@@ -92,9 +92,9 @@ diff -ruN a/tb/msl_fault_pkg.sv b/tb/msl_fault_pkg.sv
 +
 +endpackage
 diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
---- a/tb/msl_tb.sv	2026-12-24 10:43:38.430723461 +0000
-+++ b/tb/msl_tb.sv	2026-12-24 10:44:32.288688827 +0000
-@@ -592,7 +592,46 @@
+--- a/tb/msl_tb.sv	2026-12-24 22:02:07.528916041 +0000
++++ b/tb/msl_tb.sv	2026-12-24 22:09:14.095952920 +0000
+@@ -800,7 +800,43 @@
    longint latency_min     = 1000;
    longint latency_max     = -1;
  
@@ -106,16 +106,15 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
 +    return ^msl_fault_pkg::flips_of(n, way, entry[9:8], entry[7:0]);
 +  endfunction
 +
-+  // any_bad: one of the key's four cuckoo words fails; own_bad: the word that
-+  // holds the key fails, so the key misses; index_flips: index bits that an
-+  // even number of flips changes unseen
-+  function automatic void parity_expect(input int n, input key_t key, output bit any_bad, output bit own_bad,
++  // any_bad: one of the key's four cuckoo words fails, so the key misses;
++  // index_flips: index bits of the key's own word that an even number of
++  // flips changes unseen
++  function automatic void parity_expect(input int n, input key_t key, output bit any_bad,
 +                                        output logic [15:0] index_flips);
 +    logic [10:0] sid;
 +    logic [10:0] gid;
 +    logic [63:0] flips;
 +    any_bad     = 1'b0;
-+    own_bad     = 1'b0;
 +    index_flips = 16'h0;
 +    if (msl_fault_pkg::cuckoo_flips.num() == 0)
 +      return;
@@ -129,25 +128,23 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
 +    if (parity_place.exists(key) && !parity_place[key][12]) begin
 +      flips       = msl_fault_pkg::flips_of(n, parity_place[key][11:10], parity_place[key][9:8],
 +                                            parity_place[key][7:0]);
-+      own_bad     = ^flips;
 +      index_flips = flips[27:12];
 +    end
 +  endfunction
 +
    function automatic void check_lookup(input int n, input presented_t p);
 +    bit          parity_bad;
-+    bit          own_bad;
 +    logic [15:0] index_flips;
      bit          hit_ok;
      bit          src_ok;
      bit          grp_ok;
-@@ -604,8 +643,11 @@
+@@ -812,8 +848,11 @@
      string       seen;
      seen = $sformatf("lane %0d key at cycle %0d %s: hit %b index %04h status %04b", n, p.cycle,
                       key_text(p.key), res_hit[n], res_index[n], res_status[n]);
 -    if (res_status[n][3:2] != 2'b00)
 -      fail({seen, ": status bits 3:2 set"});
-+    parity_expect(n, p.key, parity_bad, own_bad, index_flips);
++    parity_expect(n, p.key, parity_bad, index_flips);
 +    if (res_status[n][2] != 1'b0)
 +      fail({seen, ": status bit 2 set"});
 +    if (res_status[n][3] != parity_bad)
@@ -155,17 +152,27 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
      if (res_hit[n] && res_status[n][1:0] != 2'b00)
        fail({seen, ": hit with a fold miss"});
      if (!res_hit[n] && res_index[n] != 16'h0)
-@@ -616,6 +658,9 @@
+@@ -824,6 +863,9 @@
      grp_ok = 1'b0;
      for (int v = p.version; v <= top_version; v++) begin
        scoreboard_eval(p.key, v, hit, index, src_found, grp_found);
-+      if (own_bad)
++      if (parity_bad)
 +        hit = 1'b0;
 +      index = index ^ index_flips;
        if (res_hit[n] == hit && (!hit || res_index[n] == index))
          hit_ok = 1'b1;
        if (res_status[n][0] == !src_found)
-@@ -1901,6 +1946,87 @@
+@@ -833,6 +875,9 @@
+     end
+     if (!(hit_ok && src_ok && grp_ok)) begin
+       scoreboard_eval(p.key, top_version, hit, index, src_found, grp_found);
++      if (parity_bad)
++        hit = 1'b0;
++      index = hit ? index ^ index_flips : 16'h0;
+       fail($sformatf("%s: expected hit %b index %04h status %02b", seen, hit, index,
+                      {!grp_found, !src_found}));
+     end
+@@ -2270,6 +2315,96 @@
      drain();
    endtask
  
@@ -205,6 +212,8 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
 +    key_t        keys [4];
 +    logic [15:0] indexes [4];
 +    logic [12:0] place;
++    logic [15:0] flips;
++    bit          shared;
 +    int          other;
 +    reset_both();
 +    start_stream();
@@ -226,20 +235,27 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
 +    expect_result(keys[0], 1'b0, 16'h0, 4'b1000, "parity: index bit flipped");
 +    plant_fault(parity_place[keys[1]], 64'h8000_0000_0000_0000);
 +    expect_result(keys[1], 1'b0, 16'h0, 4'b1000, "parity: parity bit flipped");
-+    expect_result(keys[2], 1'b1, indexes[2], 4'b0000, "parity: good word beside bad ones");
++    parity_expect(0, keys[2], shared, flips);
++    if (shared)
++      note("parity: key 2 reads a planted word itself, so the check of a good word beside bad ones is left out");
++    else
++      expect_result(keys[2], 1'b1, indexes[2], 4'b0000, "parity: good word beside bad ones");
 +
 +    // Two flipped bits keep even parity, so the word is taken as it reads.
 +    clear_faults();
 +    plant_fault(parity_place[keys[2]], 64'h0000_0000_0000_3000);
 +    expect_result(keys[2], 1'b1, indexes[2] ^ 16'h0003, 4'b0000, "parity: two bits flipped");
 +
-+    // A bad word in another way of key 3: the key hits and reports it.
-+    clear_faults();
-+    other = (parity_place[keys[3]][11:10] + 1) % 4;
-+    place = {1'b0, 2'(other), cuckoo_index(keys[3].vlan, 11'(fold_id_of[{1'b0, keys[3].src}]),
-+                                           11'(fold_id_of[{1'b1, keys[3].grp}]), other)};
-+    plant_fault(place, 64'h1);
-+    expect_result(keys[3], 1'b1, indexes[3], 4'b1000, "parity: bad word in another way");
++    // A bad word in each other way of key 3 makes the key miss, although its
++    // own word is good.
++    for (int step = 1; step < 4; step++) begin
++      clear_faults();
++      other = (parity_place[keys[3]][11:10] + step) % 4;
++      place = {1'b0, 2'(other), cuckoo_index(keys[3].vlan, 11'(fold_id_of[{1'b0, keys[3].src}]),
++                                             11'(fold_id_of[{1'b1, keys[3].grp}]), other)};
++      plant_fault(place, 64'h1);
++      expect_result(keys[3], 1'b0, 16'h0, 4'b1000, $sformatf("parity: bad word in way %0d", other));
++    end
 +
 +    // Slot results keep bit 3 at 0.
 +    expect_probe(keys[3], 1'b1, "parity: key in a slot beside a bad word");
@@ -253,7 +269,7 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1918,6 +2044,7 @@
+@@ -2287,6 +2422,7 @@
        "directed": test_directed();
        "resets":   test_resets();
        "xcheck":   test_xcheck();
