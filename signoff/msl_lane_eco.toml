@@ -3,7 +3,7 @@
 # Sign-off configuration of the lane parity ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/msl_lane.limits.toml", "signoff/msl_lane.sources.toml"]
+include = ["signoff/msl_lane.limits.toml", "signoff/msl_lane.sources.toml", "signoff/msl_lane_eco.frozen.toml"]
 design  = "build/eco/msl_lane.json"
 name    = "msl_lane_eco"
 
@@ -16,104 +16,27 @@ gds   = "build/eco/msl_lane/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The ECO adds the parity cones and five flops, removes the gates of the old
-# R7 select that nothing reads any more. Start cells stay where they are. The removed gates are those that the ECO script lists
-# in build/eco/msl_lane/reports/6_final_eco.rpt.
+# The ECO script lists the registers that it hung on the clock tree and the
+# start cells that it removed in msl_lane_eco.frozen.toml. Every other start
+# cell stays where it is, on the same clock.
 [frozen]
 start  = "build/eco/msl_lane/frozen.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_cuckoo.*parity_error*",
-  "_41962_",
-  "_29883_",
-  "_29913_",
-  "_29916_",
-  "_29919_",
-  "_29922_",
-  "_29925_",
-  "_29928_",
-  "_29886_",
-  "_29889_",
-  "_29892_",
-  "_29895_",
-  "_29898_",
-  "_29901_",
-  "_29904_",
-  "_29907_",
-  "_29910_",
-  "_41961_",
-  "_29882_",
-  "_29912_",
-  "_29915_",
-  "_29918_",
-  "_29921_",
-  "_29924_",
-  "_29927_",
-  "_29885_",
-  "_29888_",
-  "_29891_",
-  "_29894_",
-  "_29897_",
-  "_29900_",
-  "_29903_",
-  "_29906_",
-  "_29909_",
-  "_29876_",
-  "_29877_",
-  "_29881_",
-  "rebuffer5856",
-  "_29911_",
-  "_29914_",
-  "rebuffer2275",
-  "_29917_",
-  "rebuffer5858",
-  "_29920_",
-  "rebuffer4837",
-  "_29923_",
-  "rebuffer5860",
-  "_29926_",
-  "rebuffer5844",
-  "_29884_",
-  "rebuffer5846",
-  "_29887_",
-  "_29890_",
-  "_29893_",
-  "_29896_",
-  "rebuffer5848",
-  "_29899_",
-  "rebuffer5850",
-  "_29902_",
-  "rebuffer5852",
-  "_29905_",
-  "rebuffer5854",
-  "_29908_",
-  "_27142_",
-  "_29875_",
-  "_29878_",
-  "_29879_",
-  "_29880_",
-  "rebuffer5855",
-  "rebuffer2274",
-  "rebuffer5857",
-  "rebuffer4836",
-  "rebuffer5859",
-  "rebuffer5843",
-  "rebuffer5845",
-  "rebuffer2270",
-  "rebuffer5847",
-  "rebuffer5849",
-  "rebuffer5851",
-  "rebuffer5853",
-  "remap6306",
-  "rebuffer2271",
-  "rebuffer2253",
-  "remap6305"
-]
-reason = "the parity flops are new sinks on existing clock leaves; the removed gates fed only the replaced R7 select"
+reason = "the parity registers are new sinks on existing clock leaves, and the removed cells fed only the changed registers' old inputs"
+
+[[rebuilt]]
+committed = "signoff/msl_lane_eco.frozen.toml"
+built     = "build/eco/msl_lane/frozen.toml"
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Start cells change only their threshold, on port paths that the ECO left
+# within 3 ps of their budget.
+[[goal]]
+figure = "cells_resized"
+max    = 80
 
 [[goal]]
 figure = "cells_added"
