@@ -21,6 +21,7 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 09    lane at 63%, sign-off     sign-off        +3.6 (S)  0          +5.5 (S)  none      0      43,791 die    r07_lane_whole_signoff
 10    top, trunks and engine    detailed route  -102.5    -3,826     +2.7 (F)  none      0      n/r           r08_top_clock_and_engine
 11    both, whole sign-off      sign-off        -104.3 S  n/r        pass (S)  none      0      see csv       r09_whole_signoff
+12    lane, parity ECO          sign-off        +3.8 (S)  0          +7.0 (S)  none      0      43,791 die    r11_parity_eco
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over

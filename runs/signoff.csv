@@ -14,6 +14,21 @@ msl_lane,setup_slack_ns,0.000186
 msl_lane,synth_cells,24981
 msl_lane,timed_endpoints,43560
 msl_lane,wire_length_um,472773
+msl_lane_eco,bench_cycles,217952
+msl_lane_eco,bench_latency_cycles,9
+msl_lane_eco,bench_lookups_per_kcycle,3875
+msl_lane_eco,cell_area_um2,6889.55
+msl_lane_eco,core_area_um2,43336.9
+msl_lane_eco,die_area_um2,43791.4
+msl_lane_eco,excepted_endpoints,0
+msl_lane_eco,exceptions,2
+msl_lane_eco,hold_slack_ns,0.006977
+msl_lane_eco,period_ns,0.678
+msl_lane_eco,power_mw,261.195
+msl_lane_eco,setup_slack_ns,0.003839
+msl_lane_eco,synth_cells,26185
+msl_lane_eco,timed_endpoints,43582
+msl_lane_eco,wire_length_um,477583
 msl_top,bench_cycles,217952
 msl_top,bench_latency_cycles,9
 msl_top,bench_lookups_per_kcycle,3875
