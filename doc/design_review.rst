@@ -10,7 +10,7 @@ sign-off run of the top. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
 Tests are runs of the testbench with the named ``+test`` argument. The
 status gives the result of the last run of each test or check on the layouts
-of runs 07 and 08, and names the row of ``signoff/pending`` where the case
+of runs 09 to 15, and names the row of ``signoff/pending`` where the case
 is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
@@ -119,24 +119,24 @@ is still open.
 |     | run is fed over its whole M6 pins and sees   | on paper     | 14 um or less (10.8 um in the grid), and | run of msl_lane with       | passes,    |
 |     | no M6 drop, and the top sees the lane only   | only)        | the lane's analysis is fed at those      | sources at the crossing    | top open   |
 |     | as current at those pins. With M7 straps 30  |              | crossing points. The M6 drop is then     | points, and the IR check   | (msl_top:  |
-|     | um apart, M6 over a 256x128 macro drops      |              | estimated at about 1.1 mV.               | in the signoff run of      | ir)        |
-|     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    |            |
-|     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            |            |
+|     | um apart, M6 over a 256x128 macro drops      |              | estimated at about 1.1 mV.               | in the signoff run of      | ir, tool), |
+|     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    | stand-in   |
+|     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            | passes     |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | open       |
-|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | (msl_top:  |
-|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | slack,     |
-|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | flat-      |
-|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | timing)    |
+| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | top passes,|
+|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | flat open  |
+|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | (flat-     |
+|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | timing)    |
+|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              |            |
 |     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
 |     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |
 |     |                                              |              | ps, 300 ps and 20 ps make 674 ps.        |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | flat hold  |
-|     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in | passes,    |
-|     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | budgets    |
-|     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | open       |
-|     | miss.                                        |              |                                          | timing script              |            |
+| 14  | Key inputs without a hold budget. A key may  | Target (hold | The key ports get minimum input delays   | Top's sign-off timing      | hold passes|
+|     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in | (sign-off, |
+|     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | flat), lane|
+|     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | budgets    |
+|     | miss.                                        |              |                                          | timing script              | open       |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 15  | Write bus to lane 3 longer than a period.    | Target       | The engine loads the bus data two edges  | Top's sign-off timing, the | passes     |
 |     | The bus runs about 600 um from the engine's  | (setup at    | before it raises an enable and holds it  | flat timing script, and    | (bench,    |

@@ -22,6 +22,9 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 10    top, trunks and engine    detailed route  -102.5    -3,826     +2.7 (F)  none      0      n/r           r08_top_clock_and_engine
 11    both, whole sign-off      sign-off        -104.3 S  n/r        pass (S)  none      0      see csv       r09_whole_signoff
 12    lane, parity ECO          sign-off        +3.8 (S)  0          +7.0 (S)  none      0      43,791 die    r11_parity_eco
+13    top, bus, port buffers    sign-off, part  +5.5 (S)  0          +5.4 (S)  n/r       0      n/r           r12_top_write_bus_and_port_buffers
+14    top, M8 and M9 grid       detailed route  +5.0      0          +11.0     n/r       0      n/r           r10_top_ir_standin
+15    top, whole sign-off       sign-off        +7.4 (S)  0          +8.9 (S)  n/r       0      260,928 die   r13_top_whole_signoff
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over
