@@ -132,3 +132,29 @@ measure script's R6 at 57.4 ps (frozen 49.8 ps), the lane's SLVT share at
 measures failing as on the frozen levels, within 1 ps at SS. At FF the
 output budget of lane 2 fell from 27.7 to 3.6 ps and that of lane 0 rose
 from -3.3 to 20.9 ps, which was not looked into.
+
+On the rebuilt top
+==================
+
+The ECO was repeated in the main build on the lane of run 09 and the top of
+run 15 (``make eco``, 1 min 43 s). The patched lane synthesized to the same
+netlist and the ECO gave the same layout as above (identical DEF), and the
+top on the ECO lane's views again needed no repair (``lane_pins_failing 0``,
+``cells_added 0``). The lane ECO's whole run was repeated, since the lane's
+bench reads the engine file that gained its assertions after the run above.
+A first repeat failed ``frozen`` and ``goals`` only because ``make
+eco-flat-timing``, started at the same time, rebuilt the ECO copy (with
+identical results) while the command was reading its start DEF; the second
+repeat ran alone on the lane (``runs/signoff.csv``).
+
+The top ECO ran with every group but ``drc``, ``routing`` and ``levels``
+(``--only``, into ``build/signoff/msl_top_eco.most``). Setup and hold at
+both corners, bench, coverage, mutants, gatesim, equivalence, the RTL
+check, frozen, crossings, LVS and the constraint checks passed. Its power
+and ir checks could not run, because the lane ECO's report was being
+rewritten by the repeated lane run, and were run again afterwards as given
+in ``signoff/pending``, row ``eco``. Flat timing of the ECO levels
+(``make eco-flat-timing``) misses only from the top into the lanes at SS,
+by 15.1 ps (the frozen levels miss by 19.0 ps on the same path group).
+DRC and routing of the top ECO were not run: the ECO adds no cell or wire
+at the top, and the top's own whole run passed both on the same layout.
