@@ -152,8 +152,10 @@ The top ECO ran with every group but ``drc``, ``routing`` and ``levels``
 both corners, bench, coverage, mutants, gatesim, equivalence, the RTL
 check, frozen, crossings, LVS and the constraint checks passed. Its power
 and ir checks could not run, because the lane ECO's report was being
-rewritten by the repeated lane run, and were run again afterwards as given
-in ``signoff/pending``, row ``eco``. Flat timing of the ECO levels
+rewritten by the repeated lane run. Run again afterwards with ``levels``
+(``build/signoff/msl_top_eco.power``), power and levels passed and ir stayed
+open on the command's one-column lane model (5.835% on VDD, 7.983% on VSS,
+row ``msl_top_eco:ir``). Flat timing of the ECO levels
 (``make eco-flat-timing``) misses only from the top into the lanes at SS,
 by 15.1 ps (the frozen levels miss by 19.0 ps on the same path group).
 DRC and routing of the top ECO were not run: the ECO adds no cell or wire
