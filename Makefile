@@ -259,8 +259,10 @@ ci:
 SIGNOFF_STEPS ?= gds-msl_lane views-msl_lane signoff-msl_lane gds-msl_top signoff-msl_top top-ir \
                  scan flat-timing measure eco eco-signoff
 
+# The configurations compare the committed feed points with ones built from
+# the floorplans ([[rebuilt]]), so those are built first.
 .PHONY: $(addprefix signoff-,$(BLOCKS))
-$(addprefix signoff-,$(BLOCKS)): signoff-%:
+$(addprefix signoff-,$(BLOCKS)): signoff-%: $(BUILD)/%/sources.toml
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
 
 SIGNOFF_CORES ?= 8
