@@ -160,6 +160,17 @@ $(BUILD)/msl_lane/sources.toml: scripts/lane_power_sources.py $(BUILD)/msl_top/2
 	python3 scripts/lane_power_sources.py $(BUILD)/msl_top/2_floorplan.def $(BUILD)/msl_lane/2_floorplan.def > $@
 
 # ----------------------------------------------------------------------------
+# README pictures
+# ----------------------------------------------------------------------------
+
+# The layout pictures of the final stage, scaled down with a palette of 256
+# colours; the committed copies in doc/images are made by this rule.
+.PHONY: doc-images
+doc-images: $(BUILD)/msl_lane/6_final.odb $(BUILD)/msl_top/6_final.odb
+	convert $(BUILD)/msl_lane/reports/6_final.png -resize 640x -colors 256 PNG8:doc/images/msl_lane.png
+	convert $(BUILD)/msl_top/reports/6_final.png -resize 253x -colors 256 PNG8:doc/images/msl_top.png
+
+# ----------------------------------------------------------------------------
 # Reference model, test cases and layout
 # ----------------------------------------------------------------------------
 
