@@ -204,6 +204,10 @@ $(ECO_MEASURE_DIR)/%/inputs.txt:
 	  || { tail -20 $(@D)/inputs.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/inputs.log
 
+# The netlists and parasitics are written again whenever a level is rebuilt.
+$(ECO_MEASURE_DIR)/msl_lane/inputs.txt: $(ECO_LANE)/6_final.odb
+$(ECO_MEASURE_DIR)/msl_top/inputs.txt: $(ECO_TOP)/6_final.odb $(ECO_LANE)/views/msl_lane_SS.lib
+
 ECO_INPUTS := $(ECO_MEASURE_DIR)/msl_lane/inputs.txt $(ECO_MEASURE_DIR)/msl_top/inputs.txt
 eco_lane_spef = $$(awk '{print $$3}' $(ECO_MEASURE_DIR)/msl_lane/inputs.txt)
 eco_top_spef  = $$(awk '{print $$3}' $(ECO_MEASURE_DIR)/msl_top/inputs.txt)
