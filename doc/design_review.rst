@@ -123,10 +123,10 @@ is still open.
 |     | about 5 mV (0.75%), so the lane uses about   |              |                                          | msl_top                    | stand-in   |
 |     | 1.2% of its 0.8% while both checks pass.     |              |                                          |                            | passes     |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | top passes,|
-|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | flat open  |
-|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | (flat-     |
-|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | timing)    |
+| 13  | Result port budgets exceed the period and    | Target       | Port budgets count from the mean clock   | Top's sign-off timing      | passes     |
+|     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | (top and   |
+|     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | flat, run  |
+|     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | 17)        |
 |     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              |            |
 |     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
 |     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |

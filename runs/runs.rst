@@ -25,6 +25,8 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 13    top, bus, port buffers    sign-off, part  +5.5 (S)  0          +5.4 (S)  n/r       0      n/r           r12_top_write_bus_and_port_buffers
 14    top, M8 and M9 grid       detailed route  +5.0      0          +11.0     n/r       0      n/r           r10_top_ir_standin
 15    top, whole sign-off       sign-off        +7.4 (S)  0          +8.9 (S)  n/r       0      260,928 die   r13_top_whole_signoff
+16    both, clean checkout      sign-off        +7.4 (S)  0          +8.9 (S)  n/r       0      260,928 die   r14_clean_checkout_signoff
+17    top, key chains           finished, GDS   +14.0     0          +11.0 (S) n/r       0      260,928 die   r15_top_key_chains
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over
