@@ -709,7 +709,13 @@ the lane, with a BUFx16f every 120 um, and delay buffers at the lane pin aim
 the lane's registers at the top's mean arrival. The aim is the top's mean
 register arrival less the lane's mean register insertion, which the lane's
 timing views carry. Where the farthest lane cannot be that early, the top's
-tree is delayed at its root. The pins are aimed again after global routing.
+tree is delayed at its root. The pins are aimed again after global routing,
+and once more on the extracted routes of the finish stage, where a pin more
+than half a delay buffer early gains buffers and one as late loses the
+delay buffers next to it (runs/r15). A late lane leaves the flat design's
+mean arrival, which the lanes' registers dominate, later than the top's
+own, and flat timing then reads the keys into the lanes later than the top
+does.
 Balancing the lane pins inside the top's tree, with the lanes' insertion
 from their timing models, gave a tree of 24 levels and about 880 ps
 (runs/r08).
@@ -864,6 +870,13 @@ On the key inputs, a key may change at 0 ps after the reference while R1
 captures within the port skew limit of it. The key paths therefore need a
 minimum delay of at least the hold time, the 8 ps hold uncertainty and that
 skew, which the port buffers and, where needed, hold buffers give at FF.
+The finish stage takes out hold buffers on the key and scan chains that the
+extracted fast corner can spare with 10 ps beyond the hold margin, before
+the last route and again after the routed repair, whose hold padding they
+are. Flat timing read every key into the lanes 10 to 13 ps later than the
+top's view of the lanes (runs/r15), so the top's paths into the lanes are
+repaired to 15 ps of setup slack, and a key chain short of it takes the
+faster threshold flavor of its buffers while its hold keeps that guard.
 
 13.5 Crossings and flat timing
 ------------------------------
