@@ -180,6 +180,7 @@ doc-images: $(BUILD)/msl_lane/6_final.odb $(BUILD)/msl_top/6_final.odb
 -include scripts/measure.mk
 -include scripts/power.mk
 -include scripts/ir.mk
+-include scripts/handoff.mk
 -include eco/eco.mk
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ sign-off run of the top. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
 Tests are runs of the testbench with the named ``+test`` argument. The
 status gives the result of the last run of each test or check on the layouts
-of runs 09 to 15, and names the row of ``signoff/pending`` where the case
+of runs 09 to 18, and names the row of ``signoff/pending`` where the case
 is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

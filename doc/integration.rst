@@ -174,10 +174,11 @@ Instance                      105    694 mW
 7 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the signed-off databases of both
-levels. They are listed in the next table. The timing views are written one
-corner per session, from constraints without the driving cell, so that the
-clock port's driver is not counted into every arc.
+``make handoff`` collects the hand-off views from the finished databases of
+both levels into ``build/handoff``, with a manifest of SHA-256 sums. They
+are listed in the next table. The timing views are written one corner per
+session, from constraints without the driving cell, so that the clock
+port's driver is not counted into every arc.
 
 ============  ======================================================================
 View          Content
@@ -185,22 +186,27 @@ View          Content
 GDS           msl_top with the four lanes merged (flat), and msl_lane alone
 LEF           Abstract of msl_top for the chip, and of msl_lane as placed four times
               in the top
-Liberty       Timing models of msl_top and msl_lane at the SS and FF corners, one
-              file per corner
+Liberty       Timing models of msl_top and msl_lane at the SS, TT and FF corners,
+              one file per corner; the top's model reads the lanes by their own
+              models
 Netlist       Gate-level Verilog of msl_top and msl_lane, with the scan chains
               stitched
-SPEF          Extracted parasitics of each level and corner. For flat timing the
-              lane's SPEF is read once for each of u_lane0 to u_lane3
-SDC           The constraints of msl_top for the functional and shift modes, with
-              the port budgets of section 2
-Port budgets  The lane's port budgets, which hold in all four placements (Design
-              Plan, section 13.3)
-ECO database  The lane's database after the parity change, with the records of its
-              runs (section 8)
+SPEF          Extracted parasitics of each level. ASAP7 has one set of extraction
+              rules, which serves every corner. For flat timing the lane's SPEF is
+              read once for each of u_lane0 to u_lane3
+SDC           The constraints of msl_top and msl_lane for the functional and shift
+              modes; the lane's carry its port budgets (Design Plan, section 13.3)
 ============  ======================================================================
 
-Until the block signs off, the views come from the best routed databases,
-and the README says that they are not signed off.
+The top's timing model leaves out the write bus's two-cycle exceptions,
+which lie inside the top, and its arcs from the key ports and to the result
+ports are those of the top's constraints. The lane's port budgets do not
+yet hold in all four placements against the top's flight times
+(``signoff/pending``, row ``measure:budget``), although sign-off timing of
+both levels and flat timing pass. The ECO's databases and records are in
+``build/eco`` (``make eco``; section 8). Until the block signs off, the
+views come from the best routed databases, and the README says that they
+are not signed off.
 
 8 Parity change
 ===============
