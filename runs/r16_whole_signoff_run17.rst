@@ -37,3 +37,8 @@ hold path reg_wdata[4] into the register front end. Flat timing of this
 layout passes (run 17), and so does the flat timing of the ECO levels built
 on it (+2.1 ps setup at SS from the top into the lanes, +9.9 ps hold at FF
 inside the lanes; ``make eco-flat-timing``).
+
+The project's IR stand-in, ``make top-ir``, ran on this top's sign-off
+layout and power report and passes as on run 15: top grid at the lane
+feeds 0.793% (VDD) and 1.539% (VSS), top cells 1.065% and 1.331%, and with
+the lane's own drop 1.458% and 2.246% against 3%.
