@@ -29,7 +29,7 @@ Read from the flow's extracted timing of run 15 (a probe session on
   top; 74 of the 1,108 key ports missed flat.
 - The top's hold margin on the keys was spent: the routed repair pads
   endpoints whose hold it judges narrow against coupling and variation
-  (RSZ-9495; 1,117 hold buffers in the same step of a trial on this top,
+  (1,117 hold buffers in the same step of a trial on this top,
   1,014 in run 17). In a trial with the lane pins aligned, the key ports
   that missed flat came out of that repair with one or two hold buffers
   each and 28 to 45 ps of fast-corner hold slack. Each buffer costs about
