@@ -42,3 +42,26 @@ The project's IR stand-in, ``make top-ir``, ran on this top's sign-off
 layout and power report and passes as on run 15: top grid at the lane
 feeds 0.793% (VDD) and 1.539% (VSS), top cells 1.065% and 1.331%, and with
 the lane's own drop 1.458% and 2.246% against 3%.
+
+Parity ECO
+==========
+
+The ECO was built again on this top (``make eco``; the lane ECO is the
+patch of runs/r11 on the unchanged lane, and the top on the ECO lane's
+views needed no cell) and run whole after the frozen levels, one at a time:
+``signoff run signoff/msl_lane_eco.toml -j 12`` (11 minutes) and
+``signoff run signoff/msl_top_eco.toml -j 12 --record`` (52 minutes, its
+first figures in ``runs/signoff.csv``).
+
+::
+
+  SIGNOFF PASS msl_lane_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF OPEN msl_top_eco (not signed off): 30 passed; open: ir; not applicable: antenna, faults, record
+
+The lane ECO keeps +3.8 ps of setup at SS and +7.0 ps of hold at FF, with
+no change to ports, pins, outline, placement or clock tree. The top ECO
+changes no port, logic or clock tree of the frozen top, times as the
+frozen top does (setup +9.8 ps, hold +11.0 ps) and reads 1,208 mW on the
+workload. Its ir check is open as at the frozen top (5.8351% and 7.9827%,
+row ``msl_top_eco:ir``). ``make eco-measure`` keeps R6 at 57.4 ps against
+the 120 ps of the plan (row ``measure:r6``).
