@@ -7,9 +7,9 @@ clock tree, global and detailed route with the flow in ``flow/msl_lane``
 (commits 8094186 to c0390fe). Setup slack at SS per stage, in ps, is given
 in the next table (``build/msl_lane/reports/*_stages.rpt``).
 
-=====  =========  ==========  ===========  ==========
+=====  =========  ==========  ============  ==========
 Stage  Placement  Clock tree  Global route  Routed
-=====  =========  ==========  ===========  ==========
+=====  =========  ==========  ============  ==========
 R1     92.9       1.3         -4.9          -8.4
 R2     -29.0      20.4        45.8          47.2
 R3     -93.5      23.4        53.1          60.6
@@ -20,7 +20,7 @@ R7     168.2      129.0       107.4         144.2
 R8     254.8      146.5       126.1         164.6
 R9     189.5      162.2       166.2         187.8
 WNS    -101.7     1.3         -4.9          -8.4
-=====  =========  ==========  ===========  ==========
+=====  =========  ==========  ============  ==========
 
 The detailed route first left spacing faults at 4,152 macro pins that the
 router could not reach. The cause was SRAMs off the 48 nm grid and abutting

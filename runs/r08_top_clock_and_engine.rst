@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 08: Top clock trunks and engine paths, layouts 1 to 12
-=========================================================
+==========================================================
 
 The top went through twelve layouts on 24 December between 15:20 and
 17:10, each from synthesis or the tree step to detailed routing with the

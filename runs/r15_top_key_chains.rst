@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 17: Lane clock pins and key chains at the top's finish
-=========================================================
+==========================================================
 
 Flat timing of the top of run 15 missed setup at SS from the top's key
 ports into the lanes by 19.0 ps, while the top's sign-off, which times the
