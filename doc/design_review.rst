@@ -5,8 +5,8 @@ Antigorite-MSL Design Review
 The plan was reviewed before design work from the specification and the plan
 alone. The review worked concrete cases through it, recomputed its budgets
 and reported only faults that it could show. A second review of the port
-budgets added rows 13 and 14, and row 15 comes from the project's own
-sign-off run of the top. Each fault, its fix in the Antigorite-MSL
+budgets added rows 13 and 14; row 15 comes from the project's own
+sign-off run of the top and row 16 from its flat timing. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
 Tests are runs of the testbench with the named ``+test`` argument. The
 status gives the result of the last run of each test or check on the layouts
@@ -145,4 +145,14 @@ is still open.
 |     | sign-off, the data reached u_lane3 104 ps    |              | section 6). Found by the project's own   | bench-checks shows the     |            |
 |     | late (run 11), while the flow's estimate     |              | sign-off run.                            | check catching bad bus     |            |
 |     | showed 5 ps.                                 |              |                                          | sequences)                 |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 16  | Lanes clocked later than the top's           | Target (flat | The finish stage aims the lane pins      | The flat timing script     | passes     |
+|     | registers. Flat timing counts the key        | setup at SS) | again on extracted wires, takes out the  | (make flat-timing) and the | (flat +0.9 |
+|     | budgets from the mean over all registers, of |              | hold padding that the fast corner can    | top's sign-off timing      | ps, run    |
+|     | which the lanes hold 77%. With the lane pins |              | spare on the key chains before and after |                            | 17)        |
+|     | 19 to 32 ps late on extracted wires, every   |              | the routed repair, and repairs the paths |                            |            |
+|     | key read 20 to 27 ps worse flat than at the  |              | into the lanes to 15 ps (plan sections   |                            |            |
+|     | top, and the top's hold padding on the key   |              | 11 and 13). Found by the project's flat  |                            |            |
+|     | chains left no room: -19.0 ps into u_lane0   |              | timing.                                  |                            |            |
+|     | (run 15).                                    |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
