@@ -93,8 +93,8 @@ lane: its routed repair inserted 2,103 hold buffers, and on the lane's
 extracted wires 263 of its 277 key ports have hold buffers within two
 cells of the pin while their fast-corner hold slack is 22.5 ps at least
 (median 33.9 ps) against a setup slack at SS of 1.8 ps at least (median
-70.2 ps; a probe session on the lane's ``6_final``). That padding is why
-the lane's key inputs use most of their 320 ps budget and why the budgets
-miss in the four placements. The lane was not changed in this run; taking
+70.2 ps; a probe session on the lane's ``6_final``). That padding is the
+likely reason that the worst key inputs use almost all of their 320 ps
+budget, which was not measured path by path. The lane was not changed in this run; taking
 that padding out in the lane's finish stage, as at the top, is the next
 step for the budgets.
