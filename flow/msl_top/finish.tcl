@@ -39,6 +39,28 @@ proc scene_arrival {pin scene side} {
   return [expr {$side eq "early" ? $early : $late}]
 }
 
+# Threshold flavors of a cell, the same footprint and pins
+proc flavor_of {master from to} {
+  if {![string match *_ASAP7_75t_$from $master]} { return "" }
+  set name [string range $master 0 end-[string length _ASAP7_75t_$from]]_ASAP7_75t_$to
+  set cell [get_lib_cells -quiet */$name]
+  return [expr {$cell eq "" ? "" : [lindex $cell 0]}]
+}
+proc faster_flavor {master} {
+  foreach {slow fast} {R L L SL} {
+    set cell [flavor_of $master $slow $fast]
+    if {$cell ne ""} { return $cell }
+  }
+  return ""
+}
+proc slower_flavor {master} {
+  foreach {fast slow} {SL L L R} {
+    set cell [flavor_of $master $fast $slow]
+    if {$cell ne ""} { return $cell }
+  }
+  return ""
+}
+
 # Lane clock pins on extracted wires
 # The pins were aligned on global-route estimates, and extraction moved them
 # by up to 30 ps against the top's registers. A late lane leaves the flat
@@ -79,6 +101,42 @@ foreach name $lane_names {
   }
   utl::info FLW 318 [format "%s clock pin late: %d delay buffers out, %.1f ps at SS, %.1f ps more hold at FF." \
     $name $removed [expr {$extracted($name) - $arrival}] $gained($name)]
+
+  # What is left of the error, less than half a delay buffer, goes by a
+  # threshold flavor of the delay and trunk buffers ahead of the pin,
+  # nearest first: a faster one where the pin is late, a slower one where it
+  # is early. A flavor keeps the footprint and the wires.
+  set before_ff [scene_arrival $load FF late]
+  set residual [expr {$arrival - $target}]
+  set swaps 0
+  set node $pin
+  while {abs($residual) > 2.5} {
+    set driver [pin_driver $node]
+    if {$driver eq "" || ![string match ${name}_clock_* [$driver getName]]} { break }
+    set buffer [$driver getName]
+    set old [get_lib_cells -of_objects [get_cells $buffer]]
+    set new [expr {$residual > 0 ? [faster_flavor [get_name $old]] : [slower_flavor [get_name $old]]}]
+    if {$new ne ""} {
+      set held [$driver isDoNotTouch]
+      if {$held} { $driver setDoNotTouch 0 }
+      set was [clock_arrival $load]
+      replace_cell [get_cells $buffer] $new
+      set change [expr {[clock_arrival $load] - $was}]
+      if {abs($residual + $change) < abs($residual) - 0.5} {
+        set residual [expr {$residual + $change}]
+        incr swaps
+      } else {
+        replace_cell [get_cells $buffer] $old
+      }
+      if {$held} { $driver setDoNotTouch 1 }
+    }
+    set node [$driver findITerm A]
+  }
+  if {$swaps > 0} {
+    set gained($name) [expr {$gained($name) + $before_ff - [scene_arrival $load FF late]}]
+  }
+  utl::info FLW 319 [format "%s clock pin %+.1f ps from its aim at SS after %d flavor changes ahead of it." \
+    $name $residual $swaps]
 }
 
 # Hold buffers of the port chains that the fast corner can spare, nearest
@@ -157,17 +215,84 @@ if {[llength $surplus] + [llength $early] + [llength $late_buffers] > 0} {
 
 # Hold padding on the port chains
 # The routed repair pads endpoints whose hold it judges narrow against
-# coupling and variation, and on the key chains that padding left 30 to 45
-# ps of fast-corner hold slack, each buffer of it costing about 33 ps at SS
-# into the lanes, where flat timing comes out about 10 ps worse than the
-# top's view of the lanes. On freshly extracted wires the surplus goes again
-# with the same guard, and the merged nets are routed once more, with no
-# repair behind them.
+# coupling and variation. On the key chains that padding left 30 to 45 ps
+# of fast-corner hold slack, each buffer of it costing about 33 ps at SS
+# into the lanes, and on the result chains three hold buffers a port on
+# average, up to 150 ps at SS from the lane pin to the port. The lane's port
+# budgets leave the top 70 ps on each (plan section 13.3), which the lane
+# port budget measure holds every placement to. On freshly extracted wires
+# the surplus goes again with the same guard, the buffers slowest at SS
+# first, and the merged nets are routed once more, with no repair behind
+# them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_repair.spef
 read_spef $build_dir/6_repair.spef
-set padding [surplus_hold_buffers 18.0 {}]
-puts "Hold padding on port paths after the routed repair: [llength $padding]"
+
+# Buffers with one load from a lane's output pin to a result or scan port,
+# in signal order
+proc result_buffer_chain {port} {
+  set chain {}
+  set net [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  while {1} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1} { break }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { break }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} { break }
+    set chain [linsert $chain 0 [get_full_name $cell]]
+    set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+  }
+  return $chain
+}
+# Delay of a buffer, slowest edge at SS or fastest at FF (ps)
+proc buffer_delay {buffer side} {
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property [get_pins $buffer/Y] arrival_${side}_$edge] -
+                          [get_property [get_pins $buffer/A] arrival_${side}_$edge]}]
+  }
+  return [expr {$side eq "max" ? max([lindex $delays 0], [lindex $delays 1]) : min([lindex $delays 0], [lindex $delays 1])}]
+}
+# A chain that ends or starts at a lane pin; the top's own scan chains are
+# left as they are.
+proc lane_chain {chain} {
+  if {[llength $chain] == 0} { return 0 }
+  foreach {buffer pin direction} [list [lindex $chain end] Y input [lindex $chain 0] A output] {
+    foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/$pin]] -filter "direction == $direction"] {
+      if {[string match u_lane* [get_full_name $other]]} { return 1 }
+    }
+  }
+  return 0
+}
+# Hold buffers of the port chains that the fast corner can spare, the
+# slowest at SS first
+proc surplus_chain_buffers {patterns chain_proc guard} {
+  set surplus {}
+  foreach port [get_ports $patterns] {
+    set chain [$chain_proc [get_full_name $port]]
+    if {![lane_chain $chain]} { continue }
+    set holds [lsearch -all -inline $chain hold*]
+    if {[llength $holds] == 0} { continue }
+    set path [find_timing_paths -through $port -path_delay min -corner FF -group_path_count 1]
+    if {[llength $path] == 0} { continue }
+    set spare [expr {[get_property [lindex $path 0] slack] - $guard}]
+    set order [lsort -real -decreasing -index 1 [lmap buffer $holds { list $buffer [buffer_delay $buffer max] }]]
+    foreach entry $order {
+      set buffer [lindex $entry 0]
+      set delay [buffer_delay $buffer min]
+      if {$delay > $spare} { continue }
+      set spare [expr {$spare - $delay}]
+      lappend surplus $buffer
+    }
+  }
+  return $surplus
+}
+set port_guard [setting PORT_HOLD_GUARD 10.0]
+set padding [surplus_chain_buffers {key* scan_in*} port_buffer_chain $port_guard]
+set result_padding [surplus_chain_buffers {res* scan_out*} result_buffer_chain $port_guard]
+puts "Hold padding on key and scan input paths after the routed repair: [llength $padding]"
+puts "Hold padding on result and scan output paths after the routed repair: [llength $result_padding]"
+set padding [concat $padding $result_padding]
 if {[llength $padding] > 0} {
   set touched {}
   foreach buffer $padding {
@@ -189,27 +314,138 @@ if {[llength $padding] > 0} {
   detailed_route -output_drc $report_dir/6_final_drc.rpt -verbose 1
 }
 
+# Port chains against the lane budgets
+# The lane's budgets leave the top 70 ps at SS from a key port to the lane
+# pin and from a lane's result pin to the port (plan section 13.3), while
+# the chains must keep their fast-corner hold. Some lane key pins carry 15
+# to 18 fF of the lane's own wiring, and a BUFx2 takes up to 86 ps at SS
+# into them; a hold buffer that drives a result port's 10 fF takes 58 ps.
+# On freshly extracted wires, a chain slower than 55 ps at SS takes, one
+# change at a time, the faster threshold flavor of one of its buffers, or
+# the four-fold buffer where one drives the chain's load, choosing the
+# change that gains the most at SS for each ps of fast-corner hold that it
+# spends, while the hold slack keeps the guard. The resized buffers' nets
+# are routed again; a flavor keeps its footprint and wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_repair.spef
+read_spef $build_dir/6_repair.spef
+proc port_slack {port delay corner} {
+  set path [find_timing_paths -through $port -path_delay $delay -corner $corner -group_path_count 1]
+  if {[llength $path] == 0} { return "" }
+  return [get_property [lindex $path 0] slack]
+}
+proc pin_late {pin} {
+  return [expr {max([get_property [get_pins $pin] arrival_max_rise], [get_property [get_pins $pin] arrival_max_fall])}]
+}
+# Faster masters for a buffer of a chain; the one that drives the chain's
+# load may also take the four-fold size
+proc faster_masters {buffer drives_load} {
+  set master [get_property [get_cells $buffer] ref_name]
+  set options {}
+  set flavor [faster_flavor $master]
+  if {$flavor ne ""} { lappend options $flavor }
+  if {$drives_load && [regexp {^BUFx[23]f?_ASAP7_75t_(R|L|SL)$} $master -> suffix]} {
+    set strong [get_lib_cells -quiet */BUFx4f_ASAP7_75t_$suffix]
+    if {$strong ne ""} { lappend options [lindex $strong 0] }
+  }
+  return $options
+}
+set chain_target 45.0
+set resized {}
+set flavored 0
+set chain_removals {}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+foreach port [get_ports {key* res* scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  if {[string match key* $name] || [string match scan_in* $name]} {
+    set chain [port_buffer_chain $name]
+    if {![lane_chain $chain]} { continue }
+    set load_pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $chain end]/Y]] -filter "direction == input"]]
+    set start_pin [lindex $chain 0]/A
+    set end_pin $load_pin
+  } else {
+    set chain [result_buffer_chain $name]
+    if {![lane_chain $chain]} { continue }
+    set start_pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $chain 0]/A]] -filter "direction == output"]]
+    set end_pin [lindex $chain end]/Y
+  }
+  set flight [expr {[pin_late $end_pin] - [pin_late $start_pin]}]
+  set hold [port_slack $port min FF]
+  if {$hold eq ""} { continue }
+  while {$flight > $chain_target} {
+    set best {}
+    set best_ratio 0.0
+    foreach buffer $chain {
+      set old [get_lib_cells -of_objects [get_cells $buffer]]
+      foreach new [faster_masters $buffer [expr {$buffer eq [lindex $chain end]}]] {
+        replace_cell [get_cells $buffer] $new
+        set new_hold [port_slack $port min FF]
+        set new_flight [expr {[pin_late $end_pin] - [pin_late $start_pin]}]
+        replace_cell [get_cells $buffer] $old
+        if {$new_hold eq "" || $new_hold < $port_guard} { continue }
+        set gain [expr {$flight - $new_flight}]
+        if {$gain < 1.0} { continue }
+        set ratio [expr {$gain / max($hold - $new_hold, 0.5)}]
+        if {$ratio > $best_ratio} {
+          set best_ratio $ratio
+          set best [list $buffer $new $new_hold $new_flight [get_name $old]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      # No faster master keeps the guard: a hold buffer goes where the
+      # fast corner can spare its delay with 2 ps more, the slowest at SS
+      # first; its nets are routed again below.
+      set order [lsort -real -decreasing -index 1 [lmap buffer [lsearch -all -inline $chain hold*] {
+        list $buffer [buffer_delay $buffer max] }]]
+      foreach entry $order {
+        lassign $entry buffer delay
+        if {$flight <= $chain_target} { break }
+        set fast [buffer_delay $buffer min]
+        if {$hold - $fast < $port_guard + 2.0} { continue }
+        set hold [expr {$hold - $fast}]
+        set flight [expr {$flight - $delay}]
+        lappend chain_removals $buffer
+      }
+      break
+    }
+    lassign $best buffer new hold flight old_name
+    replace_cell [get_cells $buffer] $new
+    if {[regsub {_ASAP7_75t_.*$} $old_name ""] ne [regsub {_ASAP7_75t_.*$} [get_name $new] ""]} {
+      lappend resized $buffer
+    } else {
+      incr flavored
+    }
+  }
+}
+set resized [lsort -unique $resized]
+puts "Port chain buffers made stronger: [llength $resized], given a faster flavor: $flavored, removed: [llength $chain_removals]"
+set touched {}
+foreach buffer [concat $resized $chain_removals] {
+  foreach pin {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $buffer/$pin]]] }
+}
+if {[llength $chain_removals] > 0} { remove_buffers [get_cells $chain_removals] }
+detailed_placement
+set block [ord::get_db_block]
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/6_final_congestion.rpt
+if {[llength $touched] > 0} {
+  detailed_route -output_drc $report_dir/6_final_drc.rpt -verbose 1
+}
+
 # Faster flavors on the key chains
 # Flat timing reads every key into the lanes 10 to 13 ps later than the
 # top's view of the lanes does (runs/r14). A key chain with less than 15 ps
 # of setup slack takes the faster threshold flavor of its buffers, the
 # slowest first, while its fast-corner hold keeps the guard of the hold
 # buffers. A flavor has the same footprint and pins, so no wire changes.
-proc faster_flavor {master} {
-  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$slow $master]} {
-      set name [string range $master 0 end-[string length $slow]]$fast
-      set cell [get_lib_cells -quiet */$name]
-      if {$cell ne ""} { return [lindex $cell 0] }
-    }
-  }
-  return ""
-}
-proc port_slack {port delay corner} {
-  set path [find_timing_paths -through $port -path_delay $delay -corner $corner -group_path_count 1]
-  if {[llength $path] == 0} { return "" }
-  return [get_property [lindex $path 0] slack]
-}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_repair.spef
 read_spef $build_dir/6_repair.spef
@@ -231,7 +467,7 @@ foreach port [get_ports key*] {
       if {$new eq ""} { break }
       replace_cell [get_cells $buffer] $new
       set hold [port_slack $port min FF]
-      if {$hold < 18.0} {
+      if {$hold < $port_guard} {
         replace_cell [get_cells $buffer] $old
         break
       }
