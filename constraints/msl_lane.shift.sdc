@@ -51,10 +51,13 @@ set core [at_mean_arrival clk]
 # All ports
 # ----------------------------------------------------------------------------
 
+# The top gives the outside 3 ns each way (plan section 13.3); the lane's
+# 3.3 ns leave the top 300 ps for its port buffers, hold chains and the
+# key_slot fan-out in every placement.
 set inputs [get_ports {rst_n scan_in* key_* wr_*}]
-set_input_delay  {*}$core -max 3000 $inputs
+set_input_delay  {*}$core -max 3300 $inputs
 set_input_delay  {*}$core -min 0    $inputs
 
 set outputs [get_ports {scan_out* res_*}]
-set_output_delay {*}$core -max 3000 $outputs
+set_output_delay {*}$core -max 3300 $outputs
 set_output_delay {*}$core -min 0    $outputs

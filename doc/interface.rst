@@ -489,7 +489,7 @@ Ports                              Input              Output
 ``key_*`` but ``key_slot``         max 320 ps, min 0
 ``key_slot``, ``wr_*``, ``rst_n``  max 450 ps, min 0
 ``res_*``                                             max 370 ps, min 0
-all, mode ``shift``                max 3 ns           max 3 ns
+all, mode ``shift``                max 3.3 ns         max 3.3 ns
 =================================  =================  =================
 
 7.2 Lookups

@@ -833,7 +833,8 @@ Lane ports                  Max         Min       Derivation
 ``wr_*``, ``rst_n``         450 ps in   0 ps in   top register at the band's south edge, about 600 um
                                                   to lane 3 with repeaters in the channels
 ``res_*``                   370 ps out  0 ps out  300 ps outside + 70 ps for the top's port buffer
-All, mode ``shift``         3 ns        0 ns      each way
+All, mode ``shift``         3.3 ns      0 ns      each way: 3 ns outside + 300 ps for the top's port
+                                                  buffers, hold chains and the ``key_slot`` fan-out
 ==========================  ==========  ========  ====================================================
 
 13.4 Stage arithmetic

@@ -438,7 +438,7 @@ proc measure_r6 {} {
 # are left out.
 proc port_budget {mode port} {
   if {$mode eq "shift"} {
-    return [expr {[regexp {^(key_|wr_|rst_n|scan_in|res_|scan_out)} $port] ? 3000 : ""}]
+    return [expr {[regexp {^(key_|wr_|rst_n|scan_in|res_|scan_out)} $port] ? 3300 : ""}]
   }
   # The write bus data lines are two-cycle paths from the top, so they have a
   # period more than the enables (plan section 6).
@@ -458,6 +458,16 @@ proc measure_budgets {mode corner} {
   set clock [get_clocks clk]
   set period [get_property $clock period]
   set registers [flip_flop_clock_pins $clock]
+  # The reference register that the constraints chose. Output margins count
+  # the common clock path of that register and a lane's launching register,
+  # so a lane that holds it reads up to some 40 ps better than the others.
+  if {[info commands at_mean_arrival] ne ""} {
+    set reference [at_mean_arrival clk]
+    set at [lsearch -exact $reference -reference_pin]
+    if {$at >= 0} {
+      puts "NOTE budget reference pin: [get_full_name [lindex $reference [expr {$at + 1}]]]"
+    }
+  }
 
   foreach lane $::lanes {
     set late {}

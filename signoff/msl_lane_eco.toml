@@ -119,8 +119,8 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
