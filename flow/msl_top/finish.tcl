@@ -218,12 +218,12 @@ if {[llength $surplus] + [llength $early] + [llength $late_buffers] > 0} {
 # coupling and variation. On the key chains that padding left 30 to 45 ps
 # of fast-corner hold slack, each buffer of it costing about 33 ps at SS
 # into the lanes, and on the result chains three hold buffers a port on
-# average, up to 150 ps at SS from the lane pin to the port. The lane's port
+# average, up to 157 ps at SS from the lane pin to the port. The lane's port
 # budgets leave the top 70 ps on each (plan section 13.3), which the lane
 # port budget measure holds every placement to. On freshly extracted wires
-# the surplus goes again with the same guard, the buffers slowest at SS
-# first, and the merged nets are routed once more, with no repair behind
-# them.
+# the surplus goes again on the chains into and out of the lanes, down to
+# the port guard below, the buffers slowest at SS first, and the merged
+# nets are routed once more, with no repair behind them.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_repair.spef
 read_spef $build_dir/6_repair.spef
@@ -287,7 +287,9 @@ proc surplus_chain_buffers {patterns chain_proc guard} {
   }
   return $surplus
 }
-set port_guard [setting PORT_HOLD_GUARD 10.0]
+# Fast-corner hold slack that every port chain keeps (ps), above the 8 ps
+# hold uncertainty of the constraints
+set port_guard 10.0
 set padding [surplus_chain_buffers {key* scan_in*} port_buffer_chain $port_guard]
 set result_padding [surplus_chain_buffers {res* scan_out*} result_buffer_chain $port_guard]
 puts "Hold padding on key and scan input paths after the routed repair: [llength $padding]"
