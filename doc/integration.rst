@@ -200,10 +200,9 @@ SDC           The constraints of msl_top and msl_lane for the functional and shi
 
 The top's timing model leaves out the write bus's two-cycle exceptions,
 which lie inside the top, and its arcs from the key ports and to the result
-ports are those of the top's constraints. The lane's port budgets do not
-yet hold in all four placements against the top's flight times
-(``signoff/pending``, row ``measure:budget``), although sign-off timing of
-both levels and flat timing pass. The ECO's databases and records are in
+ports are those of the top's constraints. The lane's port budgets hold in
+all four placements against the top's flight times (the project's budget
+measure on the layout of run 19, in both modes at SS and FF). The ECO's databases and records are in
 ``build/eco`` (``make eco``; section 8). Until the block signs off, the
 views come from the best routed databases, and the README says that they
 are not signed off.

@@ -706,13 +706,22 @@ and 2. The top's own registers and macros get a tree of their own from
 that pin. Each lane's ``clk`` pin is fed by a trunk of its own from a buffer
 at the port, up or down the west strip and east along the channel north of
 the lane, with a BUFx16f every 120 um, and delay buffers at the lane pin aim
-the lane's registers at the top's mean arrival. The aim is the top's mean
+the lane's registers at the top's mean arrival. The trunks are matched: the
+farthest lane's trunk (515 um) sets the length of all four, and a shorter
+one first zigzags along the channel east of its pin, its buffers at
+alternate ends so that each hop is a wire of about 100 um. Cells slow down
+more than wires from FF to SS, so a near lane that made up its delay with
+delay cells came 18.5 ps before the farthest lane at FF while the two were
+aligned at SS, and its result ports needed that much more hold padding
+(runs/r17). The aim is the top's mean
 register arrival less the lane's mean register insertion, which the lane's
 timing views carry. Where the farthest lane cannot be that early, the top's
 tree is delayed at its root. The pins are aimed again after global routing,
 and once more on the extracted routes of the finish stage, where a pin more
 than half a delay buffer early gains buffers and one as late loses the
-delay buffers next to it (runs/r15). A late lane leaves the flat design's
+delay buffers next to it (runs/r15); what is left, less than half a delay
+buffer, is trimmed to 2.5 ps by the threshold flavor of the buffers ahead
+of the pin. A late lane leaves the flat design's
 mean arrival, which the lanes' registers dominate, later than the top's
 own, and flat timing then reads the keys into the lanes later than the top
 does.
@@ -873,11 +882,19 @@ minimum delay of at least the hold time, the 8 ps hold uncertainty and that
 skew, which the port buffers and, where needed, hold buffers give at FF.
 The finish stage takes out hold buffers on the key and scan chains that the
 extracted fast corner can spare with 10 ps beyond the hold margin, before
-the last route and again after the routed repair, whose hold padding they
-are. Flat timing read every key into the lanes 10 to 13 ps later than the
-top's view of the lanes (runs/r15), so the top's paths into the lanes are
-repaired to 15 ps of setup slack, and a key chain short of it takes the
-faster threshold flavor of its buffers while its hold keeps that guard.
+the last route, and again after the routed repair, whose hold padding they
+are, on the result and lane scan output chains as well, down to 10 ps of
+fast-corner hold slack. The top's share of each lane budget is 70 ps at SS
+(300 ps in mode ``shift``), and the port chains must keep their hold, for
+which the fast corner wants 20 to 35 ps of delay on many of them: a chain
+slower than 45 ps at SS then takes, one change at a time, the faster
+threshold flavor or the four-fold size of a buffer, whichever gains the
+most at SS for each ps of fast-corner hold that it spends, while the hold
+slack keeps the 10 ps (runs/r17). Flat timing read every key into the lanes
+10 to 13 ps later than the top's view of the lanes (runs/r15), so the top's
+paths into the lanes are repaired to 15 ps of setup slack, and a key chain
+short of it takes the faster threshold flavor of its buffers while its hold
+keeps that guard.
 
 13.5 Crossings and flat timing
 ------------------------------
