@@ -28,6 +28,7 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 16    both, clean checkout      sign-off        +7.4 (S)  0          +8.9 (S)  n/r       0      260,928 die   r14_clean_checkout_signoff
 17    top, key chains           finished, GDS   +14.0     0          +11.0 S   n/r       0      260,928 die   r15_top_key_chains
 18    both, whole sign-off      sign-off        +9.8 (S)  0          +11.0 S   n/r       0      260,928 die   r16_whole_signoff_run17
+19    top trunks, port budgets  sign-off        +16.8 S   0          +9.1 (S)  n/r       0      260,928 die   r17_port_budgets
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over

@@ -49,17 +49,17 @@ msl_top,wire_length_um,878105
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
-msl_top_eco,cell_area_um2,8277.98
+msl_top_eco,cell_area_um2,8230.02
 msl_top_eco,core_area_um2,259597
 msl_top_eco,die_area_um2,260928
 msl_top_eco,excepted_endpoints,2072
 msl_top_eco,exceptions,16
-msl_top_eco,hold_slack_ns,0.01101
+msl_top_eco,hold_slack_ns,0.009093
 msl_top_eco,max_delays_ns,0.678
 msl_top_eco,multicycles,3
 msl_top_eco,period_ns,0.678
-msl_top_eco,power_mw,1208.3
-msl_top_eco,setup_slack_ns,0.00979
+msl_top_eco,power_mw,1208.27
+msl_top_eco,setup_slack_ns,0.016753
 msl_top_eco,synth_cells,29667
 msl_top_eco,timed_endpoints,54968
-msl_top_eco,wire_length_um,875691
+msl_top_eco,wire_length_um,878105
