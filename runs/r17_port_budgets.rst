@@ -171,6 +171,15 @@ four placements (results at SS +8.1 ps at least) and keeps R6 at 57.4 ps
 against the 120 ps of the plan (row ``measure:r6``); its clock rows miss
 as on the frozen levels.
 
+Continuous integration
+======================
+
+``.ci/run`` ran in a fresh clone at commit 11da20c with an empty HOME: 24
+steps passed, none failed, in 76 minutes. Its build of both levels from
+the sources gave final databases, DEFs and netlists byte for byte those
+that were signed off here. The later commits change documents and records
+only.
+
 Limits
 ======
 
