@@ -31,7 +31,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Timing repair, setup at SS, hold at FF
+# Timing repair, setup at SS with R6's reserve, hold at FF
+hold_stage_reserves
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 repair_design_all -slew_margin 20
@@ -40,6 +41,7 @@ check_placement -verbose
 
 # Results
 save_stage 4_cts
+release_stage_reserves
 estimate_parasitics -placement
 report_clock_skew
 report_stage_timing 4_cts

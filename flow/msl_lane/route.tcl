@@ -22,6 +22,7 @@ repair_design_all -slew_margin 25
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+hold_stage_reserves
 repair_design_all -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -29,13 +30,16 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
+release_stage_reserves
 report_stage_timing 5_1_grt
 save_stage 5_1_grt
 
 # Detailed route, then repair on extracted wires with routing of each round
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+hold_stage_reserves
 repair_on_extracted_routes 8 $platform_dir/rcx_patterns.rules $report_dir/5_route_drc.rpt {-slew_margin 40}
 save_stage 5_route
+release_stage_reserves
 
 # Timing on extracted wires; the database is saved first, since extraction
 # drops the router's patches.

@@ -68,6 +68,54 @@ set pipeline_stages {
   R9 {*.res_*/D}
 }
 
+# Setup slack that repair keeps in hand at a stage, on top of the clock's
+# uncertainty (ps). R6 keeps 120 ps for the parity change (Design Plan,
+# section 4), and 10 ps more stand for the difference between the layout
+# tool's extraction and sign-off's. The reserve is held as uncertainty on the
+# stage's capturing clock pins while the placer and repair run, and released
+# before the stage reports, which give the true slack.
+set stage_reserves {R6 130}
+
+proc stage_reserve_pins {name} {
+  global pipeline_stages
+  set clock_pins {}
+  foreach pin [get_pins -quiet -hierarchical [dict get $pipeline_stages $name]] {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {[llength $clock_pin] != 1} {
+      utl::error FLW 330 "Stage $name endpoint [get_full_name $pin] is on no register with a CLK pin."
+    }
+    lappend clock_pins $clock_pin
+  }
+  if {[llength $clock_pins] == 0} {
+    utl::error FLW 331 "No endpoint of stage $name to keep a reserve at."
+  }
+  return $clock_pins
+}
+
+proc hold_stage_reserves {} {
+  global stage_reserves
+  global sdc_file
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_clock_uncertainty -setup +([0-9.]+) +\[get_clocks clk\]} $text -> uncertainty]} {
+    utl::error FLW 333 "No setup uncertainty of clk in $sdc_file."
+  }
+  foreach {name reserve} $stage_reserves {
+    set pins [stage_reserve_pins $name]
+    set_clock_uncertainty -setup [expr {$uncertainty + $reserve}] $pins
+    utl::info FLW 332 "Stage $name: [llength $pins] capturing registers keep $reserve ps of setup slack in hand."
+  }
+}
+
+proc release_stage_reserves {} {
+  global stage_reserves
+  foreach {name reserve} $stage_reserves {
+    unset_clock_uncertainty -setup [stage_reserve_pins $name]
+  }
+}
+
 # Macro roles from instance paths: fold {table way bank}, cuckoo {way bank}
 set fold_role_pattern   {u_(source|group)\.u_way(\d)\.u_bank(\d)\.}
 set cuckoo_role_pattern {u_cuckoo\.g_way\[(\d)\]\.u_way\.u_bank(\d)\.}
