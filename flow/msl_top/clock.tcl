@@ -144,8 +144,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair, setup at SS, hold at FF
+hold_scan_output_reserve
 repair_timing -setup
 repair_timing -hold -hold_margin 8
+release_scan_output_reserve
 repair_design
 detailed_placement
 check_placement -verbose

@@ -139,6 +139,40 @@ foreach name $lane_names {
     $name $residual $swaps]
 }
 
+# SRAM clock pins on extracted wires
+# The shadow and count macros were brought to their aims on global-route
+# estimates, with delay buffers at the pin where they came early. Extraction
+# can move a pin by more than the estimate said: in run 20's first trials
+# the count macro took eight delay buffers at global route and came out
+# 90 ps after the mean at SS, against an aim of +20 ps. A pin more than half
+# a delay buffer late loses the delay buffers next to it, as a lane pin
+# does.
+set macro_late_buffers {}
+set macro_mean [mean_register_arrival clk]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $shadow_master $count_master]} { continue }
+  set name [$inst getName]
+  set aim [expr {$macro_mean + [macro_offset $sram_clock_offsets $inst]}]
+  set pin [$inst findITerm clk]
+  set arrival [clock_arrival $name/clk]
+  set before $arrival
+  set removed 0
+  while {1} {
+    set driver [pin_driver $pin]
+    if {$driver eq "" || ![string match sram_clock_delay* [$driver getName]]} { break }
+    set delay [expr {$arrival - [clock_arrival [$driver getName]/A]}]
+    if {$arrival - $aim < $delay / 2} { break }
+    lappend macro_late_buffers [$driver getName]
+    set arrival [expr {$arrival - $delay}]
+    set pin [$driver findITerm A]
+    incr removed
+  }
+  if {$removed > 0} {
+    utl::info FLW 323 [format "%s clocked at %+.1f ps extracted, aim %+.1f ps: %d delay buffers out, %+.1f ps left." \
+      $name [expr {$before - $macro_mean}] [expr {$aim - $macro_mean}] $removed [expr {$arrival - $aim}]]
+  }
+}
+
 # Hold buffers of the port chains that the fast corner can spare, nearest
 # the lane first; gains holds the fast-corner hold slack that a lane's
 # inputs gain from changes not yet timed.
@@ -168,7 +202,7 @@ foreach name $lane_names { dict set gains $name $gained($name) }
 set surplus [surplus_hold_buffers 18.0 $gains]
 puts "Surplus hold buffers on port paths: [llength $surplus]"
 
-if {[llength $surplus] + [llength $early] + [llength $late_buffers] > 0} {
+if {[llength $surplus] + [llength $early] + [llength $late_buffers] + [llength $macro_late_buffers] > 0} {
   set touched {}
   foreach buffer $surplus {
     foreach pin {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $buffer/$pin]]] }
@@ -179,7 +213,7 @@ if {[llength $surplus] + [llength $early] + [llength $late_buffers] > 0} {
   if {[llength $surplus] > 0} {
     remove_buffers [get_cells $surplus]
   }
-  foreach buffer $late_buffers {
+  foreach buffer [concat $late_buffers $macro_late_buffers] {
     set inst [$block findInst $buffer]
     lappend touched [[[$inst findITerm A] getNet] getName]
     remove_clock_delay $inst
@@ -210,7 +244,9 @@ if {[llength $surplus] + [llength $early] + [llength $late_buffers] > 0} {
   # Flat timing reads every key into the lanes 10 to 13 ps later than the
   # top's view of the lanes does (runs/r14), so setup is repaired to 15 ps;
   # only paths into the lanes lie below that.
+  hold_scan_output_reserve
   repair_on_extracted_routes 8 $platform_dir/rcx_patterns.rules $report_dir/6_final_drc.rpt {-slew_margin 20} 15
+  release_scan_output_reserve
 }
 
 # Hold padding on the port chains
@@ -289,7 +325,7 @@ proc surplus_chain_buffers {patterns chain_proc guard} {
 }
 # Fast-corner hold slack that every port chain keeps (ps), above the 8 ps
 # hold uncertainty of the constraints
-set port_guard 10.0
+set port_guard 7.0
 set padding [surplus_chain_buffers {key* scan_in*} port_buffer_chain $port_guard]
 set result_padding [surplus_chain_buffers {res* scan_out*} result_buffer_chain $port_guard]
 puts "Hold padding on key and scan input paths after the routed repair: [llength $padding]"

@@ -25,8 +25,10 @@ global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on routed estimates, then route the changes again
+hold_scan_output_reserve
 repair_timing -setup
 repair_timing -hold -hold_margin 8
+release_scan_output_reserve
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
@@ -36,7 +38,9 @@ save_stage 5_1_grt
 
 # Detailed route, then repair on extracted wires with routing of each round
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
+hold_scan_output_reserve
 repair_on_extracted_routes 8 $platform_dir/rcx_patterns.rules $report_dir/5_route_drc.rpt {-slew_margin 20}
+release_scan_output_reserve
 save_stage 5_route
 
 # Timing on extracted wires; the database is saved first, since extraction

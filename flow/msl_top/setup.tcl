@@ -69,6 +69,46 @@ set pin_layer_vertical   M5
 set scan_chains      {clk {32 33 34 35 36 37 38} reg_clk {39}}
 set first_stage_name *stage1*
 
+# Reserves of the top's own scan outputs (chains 32 to 38, clk). Their
+# output budgets count from the clock's mean arrival. In the top's own
+# timing that is a top register, whose tree the launching register shares;
+# in flat timing it is a lane register, which shares only the root, so the
+# launch and the reference carry their whole variation. In the first trials
+# of run 20 flat timing read these ports 14 to 38 ps worse in hold at FF
+# and about 35 ps worse in setup at SS than the top's timing did
+# (scan_out[35]: 37.2 ps against -1.1 ps in hold; scan_out[34]: 24.4 ps
+# against -11.0 ps in setup). While repair runs, these ports carry both
+# reserves in their output delays, and the constraints are read again
+# before the stage reports.
+set scan_output_setup_reserve 45.0
+set scan_output_hold_reserve  35.0
+proc own_scan_outputs {} {
+  global scan_chains
+  set ports {}
+  foreach chain [dict get $scan_chains clk] { lappend ports "scan_out\[$chain\]" }
+  return [get_ports $ports]
+}
+proc hold_scan_output_reserve {} {
+  global scan_output_setup_reserve scan_output_hold_reserve sdc_file
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_output_delay +\{\*\}\$core +-max +([0-9.]+) +\$core_scan_out} $text -> budget]} {
+    utl::error FLW 335 "No output delay of the scan outputs in $sdc_file."
+  }
+  set ports [own_scan_outputs]
+  set reference [at_mean_arrival clk]
+  set_output_delay {*}$reference -max [expr {$budget + $scan_output_setup_reserve}] $ports
+  set_output_delay {*}$reference -min [expr {-$scan_output_hold_reserve}] $ports
+  utl::info FLW 334 "[llength $ports] scan outputs of the top's own chains keep $scan_output_setup_reserve ps of setup and $scan_output_hold_reserve ps of hold in hand."
+}
+proc release_scan_output_reserve {} {
+  global sdc_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Register stages by capturing pins, for the timing reports
 set pipeline_stages {
   lanes   {u_lane*/*}
