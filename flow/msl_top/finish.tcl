@@ -324,10 +324,14 @@ proc surplus_chain_buffers {patterns chain_proc guard} {
   return $surplus
 }
 # Fast-corner hold slack that every port chain keeps (ps), above the 8 ps
-# hold uncertainty of the constraints
-set port_guard 7.0
-set padding [surplus_chain_buffers {key* scan_in*} port_buffer_chain $port_guard]
-set result_padding [surplus_chain_buffers {res* scan_out*} result_buffer_chain $port_guard]
+# hold uncertainty of the constraints. Flat timing reads the lanes' hold at
+# their key pins 10 to 15 ps easier than the top's timing does, and at their
+# result pins about 6 ps harder (run 20), so the chains into the lanes keep
+# 7 ps and those out of them 10 ps.
+set input_guard  7.0
+set output_guard 10.0
+set padding [surplus_chain_buffers {key* scan_in*} port_buffer_chain $input_guard]
+set result_padding [surplus_chain_buffers {res* scan_out*} result_buffer_chain $output_guard]
 puts "Hold padding on key and scan input paths after the routed repair: [llength $padding]"
 puts "Hold padding on result and scan output paths after the routed repair: [llength $result_padding]"
 set padding [concat $padding $result_padding]
@@ -398,12 +402,14 @@ global_route -start_incremental
 foreach port [get_ports {key* res* scan_in* scan_out*}] {
   set name [get_full_name $port]
   if {[string match key* $name] || [string match scan_in* $name]} {
+    set port_guard $input_guard
     set chain [port_buffer_chain $name]
     if {![lane_chain $chain]} { continue }
     set load_pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $chain end]/Y]] -filter "direction == input"]]
     set start_pin [lindex $chain 0]/A
     set end_pin $load_pin
   } else {
+    set port_guard $output_guard
     set chain [result_buffer_chain $name]
     if {![lane_chain $chain]} { continue }
     set start_pin [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $chain 0]/A]] -filter "direction == output"]]
@@ -505,7 +511,7 @@ foreach port [get_ports key*] {
       if {$new eq ""} { break }
       replace_cell [get_cells $buffer] $new
       set hold [port_slack $port min FF]
-      if {$hold < $port_guard} {
+      if {$hold < $input_guard} {
         replace_cell [get_cells $buffer] $old
         break
       }
