@@ -86,14 +86,15 @@ is still open.
 |     | (16,384 words) do not fit a 12-bit address   |              |                                          |                            |            |
 |     | space.                                       |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
-| 8   | R6 cannot keep its reserve for the parity    | Target       | R6 registers each way's hit and index,   | Signoff run of msl_lane:   | open, 49.8 |
-|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, | ps         |
-|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     | (measure:  |
-|     | make 711 ps against 678 ps. Gate counts at   | change)      | With LVT capture flops (23 ps setup) R6  | stage and R6's recorded in | r6)        |
-|     | SS with LVT give 664 ps for read, bank       |              | keeps 120 ps.                            | runs/                      |            |
-|     | select, compare, way select and wire, and    |              |                                          |                            |            |
-|     | the later 64-bit parity tree adds 120 to 140 |              |                                          |                            |            |
-|     | ps. R2 and R5 at 560 ps left about 20 ps.    |              |                                          |                            |            |
+| 8   | R6 cannot keep its reserve for the parity    | Target       | R6 registers each way's hit and index,   | Signoff run of msl_lane:   | passes,    |
+|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, | 177.9 ps   |
+|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     | (run 20)   |
+|     | make 711 ps against 678 ps. Gate counts at   | change)      | The layout's repair holds R6's 120 ps    | stage and R6's recorded in |            |
+|     | SS with LVT give 664 ps for read, bank       |              | and 10 ps more as uncertainty on its     | runs/; make measure (r6)   |            |
+|     | select, compare, way select and wire, and    |              | capturing registers (run 20); without it |                            |            |
+|     | the later 64-bit parity tree adds 120 to 140 |              | R6 kept 49.8 ps (run 19), its key copies |                            |            |
+|     | ps. R2 and R5 at 560 ps left about 20 ps.    |              | driving four banks through weak          |                            |            |
+|     |                                              |              | inverters.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 9   | Port stages overlapping the lane's port      | Target, in   | key_slot and the write bus go into       | Signoff run of msl_lane    | passes     |
 |     | budgets. R9 had 350 ps to the pin against a  | all four     | ungated pin registers and the write is   | with these budgets, and    | (lane,     |
@@ -176,4 +177,14 @@ is still open.
 |     | key_slot fan-out had 0 ps: the budget        |              | slack. Found by the project's lane port  |                            |            |
 |     | measure missed by 38 to 148 ps in every      |              | budget measure.                          |                            |            |
 |     | placement (run 17).                          |              |                                          |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 19  | The top's own scan outputs read worse flat   | Target (flat | While the top's repair runs, its own     | The flat timing script     | passes     |
+|     | than at the top. Their budgets count from    | hold and     | scan outputs carry 45 ps of setup and 35 | (make flat-timing)         | (run 20)   |
+|     | the mean arrival, a top register at the top  | setup)       | ps of hold in hand in their output       |                            |            |
+|     | and a lane register flat, which shares only  |              | delays (plan section 13.5). Found by the |                            |            |
+|     | the root with the launch. In run 20's first  |              | project's flat timing.                   |                            |            |
+|     | trial flat timing read scan_out[35] at -1.1  |              |                                          |                            |            |
+|     | ps of hold at FF where the top read 37.2 ps, |              |                                          |                            |            |
+|     | and with hold padding alone scan_out[34] at  |              |                                          |                            |            |
+|     | -11.0 ps of setup at SS.                     |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -624,7 +624,14 @@ cuckoo way is one column of four 42 um banks, bank 0 at the north. The
 macros start 28 rows (7.56 um) above the core's south edge and leave 7.5 um
 at the north for the north pin registers. Every strip is at least 14 um
 wide, so the tap step serves its rows. The cuckoo pin channels are held below
-55% local density for R6.
+55% local density for R6. The layout flow also keeps R6's reserve: while
+the clock tree stage and the routing stage repair setup, R6's 82 capturing
+registers carry the reserve and 10 ps more as clock uncertainty, so that
+repair sizes and buffers their paths for 130 ps of slack and not for zero.
+The reserve is released before each stage reports. Without it, repair left
+the key copy of each way driving the compares of its four banks through
+weak inverters, and R6 kept 49.8 ps (run 19); with it R6 keeps 177.9 ps
+(run 20).
 
 The first floorplan, from the first synthesis (21,606 cells), shows that the
 cell estimate is far above what the lane needs. With 3,994 um2 of cells the
@@ -725,6 +732,12 @@ of the pin. A late lane leaves the flat design's
 mean arrival, which the lanes' registers dominate, later than the top's
 own, and flat timing then reads the keys into the lanes later than the top
 does.
+The top's shadow and count macros are aimed the same way after global
+routing, with delay buffers at the pin where they come early. On the
+extracted routes of the finish stage a macro pin more than half a delay
+buffer late loses the delay buffers next to it: in the first trials of run
+20 the count macro took eight delay buffers at global route and came out
+90 ps after the mean at SS against an aim of +20 ps.
 Balancing the lane pins inside the top's tree, with the lanes' insertion
 from their timing models, gave a tree of 24 levels and about 880 ps
 (runs/r08).
@@ -890,7 +903,13 @@ which the fast corner wants 20 to 35 ps of delay on many of them: a chain
 slower than 45 ps at SS then takes, one change at a time, the faster
 threshold flavor or the four-fold size of a buffer, whichever gains the
 most at SS for each ps of fast-corner hold that it spends, while the hold
-slack keeps the 10 ps (runs/r17). Flat timing read every key into the lanes
+slack keeps a guard: 7 ps on the chains into the lanes and 10 ps on those
+out of them (10 ps on both until run 19, runs/r17). The lane of run 20 left
+some key chains with 4 to 11 ps of fast-corner hold and no hold buffer, so
+that no change kept a 10 ps guard, and lane 0 missed its input budget by
+0.8 to 1.3 ps. The top's timing counts the lane's hold from its model,
+which flat timing reads 10 to 15 ps easier at the key pins and about 6 ps
+harder at the result pins (runs/r18). Flat timing read every key into the lanes
 10 to 13 ps later than the top's view of the lanes (runs/r15), so the top's
 paths into the lanes are repaired to 15 ps of setup slack, and a key chain
 short of it takes the faster threshold flavor of its buffers while its hold
@@ -906,6 +925,16 @@ synchronizer flop. The lane is signed off alone with the budgets above, then
 the top with the lane's abstract and timing views, and then the project's
 own flat timing script times both levels together with extracted parasitics
 in all four placements, at SS and FF.
+
+The top's own scan outputs (chains 32 to 38) are budgeted from the clock's
+mean arrival. In the top's timing that reference is a top register, whose
+tree the launching register shares, and in flat timing it is a lane
+register, which shares only the root. Flat timing therefore read these
+ports 14 to 38 ps worse in hold at FF and about 35 ps worse in setup at SS
+in the first trials of run 20 (scan_out[35] at -1.1 ps of hold). While the
+top's repair runs, these ports carry 45 ps of setup and 35 ps of hold in
+hand in their output delays, and the constraints are read again before each
+stage reports. The lane's repair likewise holds R6's reserve (section 10.2).
 
 14 Verification
 ===============
