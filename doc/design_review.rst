@@ -11,7 +11,7 @@ from its lane port budget measure. Each fault, its fix in the Antigorite-MSL
 Design Plan and the test or run that covers it are given in the next table.
 Tests are runs of the testbench with the named ``+test`` argument. The
 status gives the result of the last run of each test or check on the layouts
-of runs 09 to 19, and names the row of ``signoff/pending`` where the case
+of runs 09 to 20, and names the row of ``signoff/pending`` where the case
 is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
@@ -101,7 +101,7 @@ is still open.
 |     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | the flat timing script in  | top, flat, |
 |     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | all four placements        | budget     |
 |     | clock gate enable at the cuckoo holding      |              | after them. Lane budgets are 320 ps on   |                            | measure,   |
-|     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            | run 19)    |
+|     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            | run 20)    |
 |     | 250 ps before OCV, in every lane.            |              | rst_n, and 370 ps on results. R9 is set  |                            |            |
 |     |                                              |              | in row 13.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
@@ -129,7 +129,7 @@ is still open.
 |     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | (top, flat |
 |     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | and        |
 |     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | budgets,   |
-|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | run 19)    |
+|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | run 20)    |
 |     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
 |     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |
 |     |                                              |              | ps, 300 ps and 20 ps make 674 ps.        |                            |            |
@@ -138,7 +138,7 @@ is still open.
 |     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in | (sign-off, |
 |     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | flat and   |
 |     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | budgets,   |
-|     | miss.                                        |              |                                          | timing script              | run 19)    |
+|     | miss.                                        |              |                                          | timing script              | run 20)    |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 15  | Write bus to lane 3 longer than a period.    | Target       | The engine loads the bus data two edges  | Top's sign-off timing, the | passes     |
 |     | The bus runs about 600 um from the engine's  | (setup at    | before it raises an enable and holds it  | flat timing script, and    | (bench,    |
@@ -149,9 +149,9 @@ is still open.
 |     | showed 5 ps.                                 |              |                                          | sequences)                 |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 16  | Lanes clocked later than the top's           | Target (flat | The finish stage aims the lane pins      | The flat timing script     | passes     |
-|     | registers. Flat timing counts the key        | setup at SS) | again on extracted wires, takes out the  | (make flat-timing) and the | (flat +9.7 |
+|     | registers. Flat timing counts the key        | setup at SS) | again on extracted wires, takes out the  | (make flat-timing) and the | (flat +8.3 |
 |     | budgets from the mean over all registers, of |              | hold padding that the fast corner can    | top's sign-off timing      | ps, run    |
-|     | which the lanes hold 77%. With the lane pins |              | spare on the key chains before and after |                            | 19)        |
+|     | which the lanes hold 77%. With the lane pins |              | spare on the key chains before and after |                            | 20)        |
 |     | 19 to 32 ps late on extracted wires, every   |              | the routed repair, and repairs the paths |                            |            |
 |     | key read 20 to 27 ps worse flat than at the  |              | into the lanes to 15 ps (plan sections   |                            |            |
 |     | top, and the top's hold padding on the key   |              | 11 and 13). Found by the project's flat  |                            |            |
@@ -160,9 +160,9 @@ is still open.
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 17  | Lane clocks apart at FF while aligned at SS. | Target (lane | Matched trunks: every lane trunk has the | The lane port budget       | passes     |
 |     | The nearest lane made up its trunk delay     | budgets at   | farthest one's length, a shorter one     | measure (make measure) in  | (pins      |
-|     | with ten delay cells and the farthest with   | SS)          | zigzagging along the channel east of its | all four placements, and   | within 7.1 |
+|     | with ten delay cells and the farthest with   | SS)          | zigzagging along the channel east of its | all four placements, and   | within 9.4 |
 |     | 515 um of trunk wire; cells slow down more   |              | pin, and the finish stage trims each pin | the flat timing script     | ps at FF,  |
-|     | than wires from FF to SS, so with the pins   |              | to 2.5 ps of its aim by the flavor of    |                            | run 19)    |
+|     | than wires from FF to SS, so with the pins   |              | to 2.5 ps of its aim by the flavor of    |                            | run 20)    |
 |     | within 4 ps at SS the nearest lane came 18.5 |              | the buffers ahead of it (plan section    |                            |            |
 |     | ps before the farthest at FF, its result     |              | 11). Found by the project's lane port    |                            |            |
 |     | ports needed that much more hold padding at  |              | budget measure.                          |                            |            |
@@ -173,7 +173,7 @@ is still open.
 | 18  | Shift-mode budgets leave the top nothing.    | Target (lane | The lane takes 3.3 ns each way in mode   | The signoff run of         | passes     |
 |     | The lane gave the outside 3 ns each way in   | budgets,     | shift, 300 ps more than the top gives    | msl_lane in mode shift,    | (lane,     |
 |     | mode shift, and so did the top, so that the  | shift)       | the outside (plan section 13.3); the     | and the lane port budget   | measure,   |
-|     | top's port buffers, hold chains and the      |              | lane's shift paths keep over 6 ns of     | measure                    | run 19)    |
+|     | top's port buffers, hold chains and the      |              | lane's shift paths keep over 6 ns of     | measure                    | run 20)    |
 |     | key_slot fan-out had 0 ps: the budget        |              | slack. Found by the project's lane port  |                            |            |
 |     | measure missed by 38 to 148 ps in every      |              | budget measure.                          |                            |            |
 |     | placement (run 17).                          |              |                                          |                            |            |

@@ -29,6 +29,7 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 17    top, key chains           finished, GDS   +14.0     0          +11.0 S   n/r       0      260,928 die   r15_top_key_chains
 18    both, whole sign-off      sign-off        +9.8 (S)  0          +11.0 S   n/r       0      260,928 die   r16_whole_signoff_run17
 19    top trunks, port budgets  sign-off        +16.8 S   0          +9.1 (S)  n/r       0      260,928 die   r17_port_budgets
+20    R6 reserve, top reserves  sign-off        +12.0 S   0          +5.6 (S)  n/r       0      260,928 die   r18_r6_reserve
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over

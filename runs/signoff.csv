@@ -17,49 +17,49 @@ msl_lane,wire_length_um,473420
 msl_lane_eco,bench_cycles,217952
 msl_lane_eco,bench_latency_cycles,9
 msl_lane_eco,bench_lookups_per_kcycle,3875
-msl_lane_eco,cell_area_um2,6889.55
+msl_lane_eco,cell_area_um2,6902.39
 msl_lane_eco,core_area_um2,43336.9
 msl_lane_eco,die_area_um2,43791.4
 msl_lane_eco,excepted_endpoints,0
 msl_lane_eco,exceptions,2
-msl_lane_eco,hold_slack_ns,0.006977
+msl_lane_eco,hold_slack_ns,0.007291
 msl_lane_eco,period_ns,0.678
-msl_lane_eco,power_mw,261.195
-msl_lane_eco,setup_slack_ns,0.003839
+msl_lane_eco,power_mw,261.356
+msl_lane_eco,setup_slack_ns,0.004299
 msl_lane_eco,synth_cells,26185
 msl_lane_eco,timed_endpoints,43582
-msl_lane_eco,wire_length_um,477583
+msl_lane_eco,wire_length_um,478239
 msl_top,bench_cycles,217952
 msl_top,bench_latency_cycles,9
 msl_top,bench_lookups_per_kcycle,3875
-msl_top,cell_area_um2,8230.02
+msl_top,cell_area_um2,8276.58
 msl_top,core_area_um2,259597
 msl_top,die_area_um2,260928
 msl_top,excepted_endpoints,2072
 msl_top,exceptions,16
-msl_top,hold_slack_ns,0.009093
+msl_top,hold_slack_ns,0.005638
 msl_top,max_delays_ns,0.678
 msl_top,multicycles,3
 msl_top,period_ns,0.678
-msl_top,power_mw,1205.09
-msl_top,setup_slack_ns,0.016753
+msl_top,power_mw,1204.95
+msl_top,setup_slack_ns,0.011978
 msl_top,synth_cells,29667
 msl_top,timed_endpoints,54968
-msl_top,wire_length_um,878105
+msl_top,wire_length_um,879420
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
-msl_top_eco,cell_area_um2,8230.02
+msl_top_eco,cell_area_um2,8276.58
 msl_top_eco,core_area_um2,259597
 msl_top_eco,die_area_um2,260928
 msl_top_eco,excepted_endpoints,2072
 msl_top_eco,exceptions,16
-msl_top_eco,hold_slack_ns,0.009093
+msl_top_eco,hold_slack_ns,0.005634
 msl_top_eco,max_delays_ns,0.678
 msl_top_eco,multicycles,3
 msl_top_eco,period_ns,0.678
-msl_top_eco,power_mw,1208.27
-msl_top_eco,setup_slack_ns,0.016753
+msl_top_eco,power_mw,1208.78
+msl_top_eco,setup_slack_ns,0.01198
 msl_top_eco,synth_cells,29667
 msl_top_eco,timed_endpoints,54968
-msl_top_eco,wire_length_um,878105
+msl_top_eco,wire_length_um,879420
