@@ -744,17 +744,44 @@ from their timing models, gave a tree of 24 levels and about 880 ps
 
 Each lane builds its own tree from its north pin. In both levels the SRAM
 clock pins are taken off the tree builder's macro tree and hung on the
-register tree, so that macros and flops arrive together. In the lane each
-macro gets a buffer of its own beside its clock pin, fed from the input of
-the nearest leaf buffer that is not behind a clock gate. No macro clock is
-gated. The ``reg_clk`` tree is local to the register front end under the
-north pins. In mode ``shift`` both clocks run at 10 ns.
+register tree, each at a set time against the mean register arrival, so
+that a macro arrives with the flops or early or late on purpose. The aims
+are given in the next table.
 
-The clock-pin slew is at most 60 ps at the typical corner, and the registers
-on port paths lie within the port skew limit of sign-off (for ASAP7, 5% of
-the period or 30 ps of the mean arrival). Skew, insertion delay and
-clock-pin slew are measured on the final layouts by the project's own
-script, at every corner and mode.
+=====================  =====  ======  ==============================================
+Macros                 Level  Aim     Reason
+=====================  =====  ======  ==============================================
+``fakeram_256x128``    lane   0 ps    The fold address (R2) and the fold read (R3)
+                                      both fit on the registers' edge
+``fakeram_256x64``     lane   -60 ps  R6, the tightest stage, gains what the short
+                                      R5 spares (runs/r03)
+Cuckoo shadows, count  top    +20 ps  Their read paths spare 190 to 260 ps, while
+                                      the 50 ps input hold of a macro limits how
+                                      late they can be (runs/r08)
+Fold shadows           top    +10 ps  As above, with less read time to spare
+=====================  =====  ======  ==============================================
+
+Each macro is fed from the ungated tree buffer whose arrival, with a buffer
+and the wire to the macro, comes nearest its aim. An early aim takes a tap
+high in the tree and far from the macro. In the lane a BUFx12f at the tap
+drives the wire and a second BUFx12f beside the clock pin drives the pin,
+so that the long wire carries no macro load. The placement estimate prices
+clock wire at about twice its routed delay, so after global routing each
+macro pin is brought to its aim again with delay buffers, which in the lane
+go ahead of the pin buffer. In run 20, with the lane's macros on the tap's
+buffer alone, routed cuckoo macros came out up to 146 ps early, with up to
+164 ps of slew at the pin (runs/r19). No macro clock is gated. The
+``reg_clk`` tree is local to the register front end under the north pins.
+In mode ``shift`` both clocks run at 10 ns.
+
+Every register lies within 5% of the period (33.9 ps) of the mean register
+arrival, the port skew limit of sign-off for ASAP7, and every SRAM clock pin
+within the same bound of its aim. The clock-pin slew at registers, clock
+gates, macros and the lanes' clock pins is at most 60 ps at the typical
+corner. Skew and insertion delay are measured on the final layouts by the
+project's own script at SS and FF in mode ``func``, and clock-pin slew at
+TT. Behind a clock gate whose test enable is held at 1 the timer passes no
+edge, so mode ``shift`` has no arrivals to measure.
 
 12 Power grid
 =============

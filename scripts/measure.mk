@@ -110,12 +110,13 @@ msl_top_LEFS         := fakeram7_256x256 fakeram7_2048x39 $(BUILD)/msl_lane/view
 msl_lane_UTILIZATION := TARGET_UTILIZATION_PCT=63
 msl_top_UTILIZATION  := TARGET_EXCLUDE=msl_lane
 
+# The clock plan of each level is the SRAM clock aims in its flow settings.
 target_settings_lane = TARGET_MACROS='$(msl_lane_TIMING_MACROS)' TARGET_SDC=constraints/msl_lane.$(1).sdc \
-  TARGET_STAGES=flow/msl_lane/setup.tcl
+  TARGET_STAGES=flow/msl_lane/setup.tcl TARGET_CLOCK_PLANS=flow/msl_lane/setup.tcl
 target_settings_top  = TARGET_MACROS='$(msl_top_TIMING_MACROS)' TARGET_SDC=constraints/msl_top.$(1).sdc \
-  TARGET_VIEWS=$(BUILD)/msl_lane/views/msl_lane_SS.lib
+  TARGET_VIEWS=$(BUILD)/msl_lane/views/msl_lane_SS.lib TARGET_CLOCK_PLANS=flow/msl_top/setup.tcl
 target_settings_flat = TARGET_MACROS='$(msl_lane_TIMING_MACROS) $(msl_top_TIMING_MACROS)' \
-  TARGET_SDC=constraints/msl_top.$(1).sdc
+  TARGET_SDC=constraints/msl_top.$(1).sdc TARGET_CLOCK_PLANS='flow/msl_top/setup.tcl flow/msl_lane/setup.tcl'
 
 # $(call target_run,log,settings): one session; a crash without a verdict fails too
 target_run = \
@@ -146,6 +147,10 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	  $(foreach scope,lane top flat,$(call target_run,$(TARGETS_DIR)/$(scope)_$${mode}_$$corner.log, \
 	    TARGET_SCOPE=$(scope) $$common $(call target_settings_$(scope),$$mode)) || status=1; ) \
 	done; done; \
+	common="TARGET_MODE=func TARGET_CORNER=TT TARGET_CHECKS=clock_pins TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
+	  TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
+	$(foreach scope,lane top flat,$(call target_run,$(TARGETS_DIR)/$(scope)_func_TT.log, \
+	  TARGET_SCOPE=$(scope) $$common $(call target_settings_$(scope),func)) || status=1; ) \
 	if [ $$status != 0 ]; then echo "FAIL measure (logs in $(TARGETS_DIR))"; exit 1; fi; \
 	echo "PASS measure"
 
@@ -182,6 +187,11 @@ measure-refuses:
 	  TARGET_DEF=$(CASES)/measure_channels.def TARGET_LEFS=$(CASES)/measure_lane.lef)
 	@$(call refuses,clocks,^FAIL clock_clk_lane_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \
 	  TARGET_SDC=$(CASES)/measure_clocks.sdc)
+	@$(call refuses,sram_aim,^FAIL clock_clk_lane_SS: .*u_macro/clk,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \
+	  TARGET_LANE_NETLIST=$(CASES)/measure_lane_sram.v TARGET_MACROS=fakeram_256x64 \
+	  TARGET_CLOCK_PLANS=flow/msl_lane/setup.tcl TARGET_SDC=$(CASES)/measure_clocks.sdc)
+	@$(call refuses,clock_pins,^FAIL clock_pins_lane_func_TT:,TARGET_SCOPE=lane TARGET_CHECKS=clock_pins $(case_lane) \
+	  TARGET_CORNER=TT TARGET_SDC=$(CASES)/measure_clock_pins.sdc)
 	@$(call refuses,clock_slew,^FAIL clock_slew_lane_func_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clock_slew $(case_lane) \
 	  TARGET_SDC=$(CASES)/measure_clock_slew.sdc)
 	@$(call refuses,r6,^FAIL r6_setup_slack:,TARGET_SCOPE=lane TARGET_CHECKS=r6 $(case_lane) \

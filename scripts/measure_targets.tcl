@@ -285,13 +285,44 @@ proc measure_channels {} {
 # Clock skew and insertion delay
 # -----------------------------------------------------------------------------
 
+# SRAM clock aims of the clock plan: the sram_clock_offsets of each level's
+# flow settings, in ps against the mean register arrival, by instance
+# pattern or macro master. The first entry that matches a macro counts.
+proc clock_aims {} {
+  set aims {}
+  foreach file [setting TARGET_CLOCK_PLANS] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\nset sram_clock_offsets \{([^\}]*)\}} $text -> entries]} {
+      puts "FAIL $::scope: no sram_clock_offsets in $file"
+      exit 1
+    }
+    lappend aims {*}$entries
+  }
+  return $aims
+}
+
+proc sram_aim {aims pin} {
+  set cell [get_cells -of_objects $pin]
+  set instance [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  foreach {key offset} $aims {
+    if {$key eq $master || [string match $key $instance] || [string match */$key $instance]} { return $offset }
+  }
+  return ""
+}
+
 # Registers and SRAM clock pins of each clock; the lanes' timing views are no
-# sinks at the top, which counts only its own. The plan has macros and flops
-# arrive together but sets no skew of its own, so every sink is held to the
-# bound that sign-off sets for port registers: 5% of the period from the mean.
+# sinks at the top, which counts only its own. Every register is held to 5%
+# of the period from the registers' mean arrival, the bound that sign-off
+# sets for port registers, and every SRAM clock pin to the same bound from
+# its aim in the clock plan, which clocks some macros early or late on
+# purpose.
 proc measure_clocks {corner} {
   global scope
   set share [setting TARGET_SKEW_LIMIT_PCT 5]
+  set aims [clock_aims]
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set period [get_property $clock period]
@@ -313,30 +344,54 @@ proc measure_clocks {corner} {
     }
     set unclocked [expr {[llength $registers] + [llength $srams] - [dict size $register_times] - [dict size $sram_times]}]
 
-    set all [concat [dict values $register_times] [dict values $sram_times]]
     set center [mean [dict values $register_times]]
+    set all [concat [dict values $register_times] [dict values $sram_times]]
     set earliest [tcl::mathfunc::min {*}$all]
     set latest   [tcl::mathfunc::max {*}$all]
+
+    # Distance of each sink from its aim
     set worst ""
     set deviation 0.0
+    set register_spread 0.0
+    set unplanned {}
+    dict for {pin time} $register_times {
+      set register_spread [expr {max($register_spread, abs($time - $center))}]
+    }
     dict for {pin time} [dict merge $register_times $sram_times] {
-      if {abs($time - $center) > $deviation} {
-        set deviation [expr {abs($time - $center)}]
+      set offset 0.0
+      if {[dict exists $sram_times $pin]} {
+        set offset [sram_aim $aims [get_pins $pin]]
+        if {$offset eq ""} {
+          lappend unplanned $pin
+          continue
+        }
+      }
+      set distance [expr {abs($time - $center - $offset)}]
+      if {$distance > $deviation} {
+        set deviation $distance
         set worst $pin
       }
     }
+    set mean_distance 0.0
+    dict for {pin time} $sram_times {
+      set mean_distance [expr {max($mean_distance, abs($time - $center))}]
+    }
+
     figure ${name}_insertion_mean_ps [format %.1f $center]
     figure ${name}_insertion_min_ps  [format %.1f $earliest]
     figure ${name}_insertion_max_ps  [format %.1f $latest]
     figure ${name}_skew_ps           [format %.1f [expr {$latest - $earliest}]]
+    figure ${name}_register_deviation_ps [format %.1f $register_spread]
     if {[dict size $sram_times]} {
       figure ${name}_sram_offset_ps [format %.1f [expr {[mean [dict values $sram_times]] - $center}]]
+      figure ${name}_sram_from_mean_ps [format %.1f $mean_distance]
     }
     figure ${name}_deviation_ps [format %.1f $deviation]
-    set detail [format "%d registers, %d SRAM clock pins, farthest %s at %.1f ps from the mean %.1f ps, limit %.1f ps" \
+    set detail [format "%d registers, %d SRAM clock pins, farthest from its aim %s at %.1f ps (mean register arrival %.1f ps), limit %.1f ps" \
                   [dict size $register_times] [dict size $sram_times] $worst $deviation $center $limit]
     if {$unclocked} { append detail ", $unclocked sinks without a clock arrival" }
-    verdict $name [expr {$deviation <= $limit && $unclocked == 0}] $detail
+    if {[llength $unplanned]} { append detail ", no aim for [lrange $unplanned 0 4]" }
+    verdict $name [expr {$deviation <= $limit && $unclocked == 0 && [llength $unplanned] == 0}] $detail
   }
 }
 
@@ -396,6 +451,42 @@ proc measure_clock_slew {mode corner} {
   }
   figure ${name}_ps [format %.1f $worst]
   verdict $name [expr {$pins > 0 && $over == 0}] \
+    [format "%d clock pins, %d over %s ps, worst %.1f ps at %s, %d pins without a slew" \
+       $pins $over $limit $worst $worst_pin $unreached]
+}
+
+# Slew at the clock pins themselves: registers, clock gates, SRAMs and, at
+# the top, the lanes' timing views, against the plan's limit. It is read at
+# the corner that the plan names for it, the typical one.
+proc measure_clock_pins {mode corner} {
+  global scope
+  set limit [setting TARGET_CLOCK_PIN_SLEW_PS 60]
+  set name clock_pins_${scope}_${mode}_$corner
+
+  set sources {}
+  foreach clock [all_clocks] { lappend sources {*}[get_property $clock sources] }
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins 0
+  set unreached 0
+  foreach pin [get_fanout -from $sources -trace_arcs all] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    if {![get_property $pin is_clock]} continue
+    set slew [pin_time $pin slew_max]
+    if {$slew eq ""} {
+      incr unreached
+      continue
+    }
+    incr pins
+    if {$slew > $limit} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  figure ${name}_ps [format %.1f $worst]
+  verdict $name [expr {$pins > 0 && $over == 0 && $unreached == 0}] \
     [format "%d clock pins, %d over %s ps, worst %.1f ps at %s, %d pins without a slew" \
        $pins $over $limit $worst $worst_pin $unreached]
 }
@@ -553,6 +644,7 @@ switch $scope {
     set checks [setting TARGET_CHECKS {clocks clock_slew r6 budgets}]
     if {"clocks" in $checks && $mode eq "func"} { measure_clocks $corner }
     if {"clock_slew" in $checks} { measure_clock_slew $mode $corner }
+    if {"clock_pins" in $checks} { measure_clock_pins $mode $corner }
     if {"r6" in $checks && $scope eq "lane" && $mode eq "func" && $corner eq "SS"} { measure_r6 }
     if {"budgets" in $checks && $scope eq "flat"} { measure_budgets $mode $corner }
   }

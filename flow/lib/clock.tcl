@@ -38,60 +38,6 @@ proc ungated_root {buffer} {
   return ""
 }
 
-# Tree net a given number of buffers above a leaf buffer's output
-proc feed_net {buffer levels} {
-  set net [[$buffer findITerm A] getNet]
-  for {set level 1} {$level < $levels} {incr level} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-# Each macro gets a buffer of its own beside its clock pin, fed from the tree
-# net the given number of buffers above the nearest leaf of its own clock
-# that no clock gate lies above, since a macro clock is never gated. Each
-# goes on the tree net that carries the fewest of them, so that no buffer
-# above the leaves takes several macros.
-proc attach_sram_clocks {detached master_name levels} {
-  set block [ord::get_db_block]
-  set leaves [ungated_leaves]
-
-  set master [[ord::get_db] findMaster $master_name]
-  set used {}
-  set count 0
-  dict for {name port} $detached {
-    set pin [[$block findInst $name] findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    dict for {leaf entry} $leaves {
-      lassign $entry buffer root
-      if {$root != $port} { continue }
-      set feed [[feed_net $buffer $levels] getName]
-      set load [expr {[dict exists $used $feed] ? [dict get $used $feed] : 0}]
-      lassign [$buffer getLocation] bx by
-      set cost [list $load [expr {abs($bx - $x) + abs($by - $y)}]]
-      if {$best == "" || [lindex $cost 0] < [lindex $lowest 0] ||
-          ([lindex $cost 0] == [lindex $lowest 0] && [lindex $cost 1] < [lindex $lowest 1])} {
-        set best $buffer
-        set lowest $cost
-      }
-    }
-    if {$best == ""} {
-      utl::error FLW 302 "No ungated leaf of the tree of $port for $name."
-    }
-    set feed [feed_net $best $levels]
-    dict incr used [$feed getName]
-    hang_sram_clock $block $master $pin $feed [list [expr {int($x)}] [expr {int($y)}]] $count
-    incr count
-  }
-  utl::info FLW 303 "Hung $count SRAM clock pins on the register tree."
-}
-
 # Leaf buffers of the tree that buffers alone lead up to from a port
 proc ungated_leaves {} {
   set leaves {}
@@ -109,14 +55,36 @@ proc ungated_leaves {} {
   return $leaves
 }
 
-proc hang_sram_clock {block master pin feed location index} {
+# A macro's buffer stands at its tap. With a pin buffer it drives only that
+# buffer's input beside the clock pin, so that the wire from a far tap sees
+# no macro load and the pin gets a sharp edge.
+proc hang_sram_clock {block master pin feed location index {pin_master ""}} {
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set output [odb::dbNet_create $block "sram_clock_$index"]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $output
-  $pin connect $output
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+  if {$pin_master == ""} {
+    $pin connect $output
+    return
+  }
+  set near [odb::dbInst_create $block $pin_master "sram_clock_pin_buffer_$index"]
+  set pin_net [odb::dbNet_create $block "sram_clock_pin_$index"]
+  [$near findITerm A] connect $output
+  [$near findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  lassign [$pin getAvgXY] found x y
+  $near setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+  $near setPlacementStatus PLACED
+}
+
+# Driver instance of the net on a pin
+proc pin_driver {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
 }
 
 # Mean of a pin's early and late clock arrival in the first corner, in ps
@@ -148,9 +116,10 @@ proc macro_offset {offsets inst} {
 # The estimate prices clock wire well above its routed delay, so a long wire
 # to a far tap comes out early once routed: the distance weight (ps per um)
 # keeps taps near where the aim allows.
-proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_weight 0.1} {pad_buffer ""}} {
+proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_weight 0.1} {pad_buffer ""} {pin_buffer ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  set pin_master [expr {$pin_buffer == "" ? "" : [[ord::get_db] findMaster $pin_buffer]}]
   set dbu [$block getDbUnitsPerMicron]
 
   set sum 0.0
@@ -184,7 +153,7 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_we
   # Buffer delay and wire delay per micron, both in ps. Each round picks
   # taps by the delays measured in the last, and each macro keeps the tap
   # that came closest to its aim over all rounds.
-  set buffer_delay 25.0
+  set buffer_delay [expr {$pin_buffer == "" ? 25.0 : 45.0}]
   set wire_delay 0.8
   set own_delay {}
   set best_tap {}
@@ -221,7 +190,7 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_we
       }
       set feed [[$best findITerm Y] getNet]
       dict incr used [$feed getName]
-      hang_sram_clock $block $master $pin $feed [$best getLocation] $count
+      hang_sram_clock $block $master $pin $feed [$best getLocation] $count $pin_master
       dict set chosen $name [concat [$best getName] $guess]
       incr count
     }
@@ -253,13 +222,17 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_we
       set wire_delay [lindex [lsort -real $slopes] [expr {[llength $slopes] / 2}]]
     }
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [$block findInst "sram_clock_buffer_$index"]
-      set output [$block findNet "sram_clock_$index"]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] != $buffer} { $iterm disconnect }
+      foreach {buffer_name net_name} [list sram_clock_buffer_$index sram_clock_$index \
+                                           sram_clock_pin_buffer_$index sram_clock_pin_$index] {
+        set buffer [$block findInst $buffer_name]
+        if {$buffer == "NULL"} { continue }
+        set output [$block findNet $net_name]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] != $buffer} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
     }
   }
   # Aims later than any tap allows are met with delay buffers at the pin.
@@ -284,6 +257,65 @@ proc attach_sram_clocks_at {detached master_name offsets {rounds 4} {distance_we
     }
   }
   utl::info FLW 303 [format "Hung %d SRAM clock pins on the register tree, mean register arrival %.0f ps." $count $mean]
+}
+
+# Mean clock arrival of the registers that a port clocks, in ps
+proc mean_register_arrival {port} {
+  set sum 0.0
+  set registers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    if {[clock_port_of $inst] != $port} { continue }
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival == ""} { continue }
+    set sum [expr {$sum + $arrival}]
+    incr registers
+  }
+  if {$registers == 0} {
+    utl::error FLW 312 "No register is clocked from $port."
+  }
+  return [expr {$sum / $registers}]
+}
+
+# After global routing each SRAM clock pin is brought to its aim again. The
+# placement estimate had the pins up to 90 ps late against the routed wires,
+# so routed SRAMs came out early. Only early pins can be mended, with delay
+# buffers beside the pin, which also take the pin's load off the long wire
+# from a far tap.
+proc align_macro_clocks {masters offsets port buffer_name {tolerance 8.0}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} { lappend macros $inst }
+  }
+  estimate_parasitics -global_routing
+  set mean [mean_register_arrival $port]
+  foreach inst $macros { set routed([$inst getName]) [clock_arrival [$inst getName]/clk] }
+  estimate_parasitics -placement
+  foreach inst $macros {
+    set name   [$inst getName]
+    set target [expr {$mean + [macro_offset $offsets $inst]}]
+    set error  [expr {$routed($name) - [clock_arrival $name/clk]}]
+    set aim    [expr {$target - $error}]
+    # Delay buffers go ahead of a pin buffer, which keeps driving the pin.
+    set load $name/clk
+    set driver [pin_driver [$inst findITerm clk]]
+    if {$driver != "" && [string match sram_clock_pin_buffer* [$driver getName]]} {
+      set load [$driver getName]/A
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set step 0
+    while {$step < 10 && [clock_arrival $name/clk] < $aim - $tolerance} {
+      insert_buffer -buffer_cell $buffer_name -load_pins [get_pins $load] \
+        -location [list [expr {double($x) / $dbu - 2.0 - 1.5 * $step}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      estimate_parasitics -placement
+      incr step
+    }
+    utl::info FLW 316 [format "%s clocked at %+.0f ps after global route, aim %+.0f ps: %d delay buffers in." \
+      $name [expr {[clock_arrival $name/clk] + $error - $mean}] [expr {$target - $mean}] $step]
+  }
 }
 
 # -----------------------------------------------------------------------------

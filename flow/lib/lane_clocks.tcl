@@ -16,32 +16,6 @@ proc lane_insertion {views corner} {
   return $value
 }
 
-# Mean clock arrival of the registers that a port clocks, in ps
-proc mean_register_arrival {port} {
-  set sum 0.0
-  set registers 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
-    if {[clock_port_of $inst] != $port} { continue }
-    set arrival [clock_arrival [$inst getName]/CLK]
-    if {$arrival == ""} { continue }
-    set sum [expr {$sum + $arrival}]
-    incr registers
-  }
-  if {$registers == 0} {
-    utl::error FLW 312 "No register is clocked from $port."
-  }
-  return [expr {$sum / $registers}]
-}
-
-# Driver instance of the net on a pin
-proc pin_driver {iterm} {
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
-  }
-  return ""
-}
-
 # Each lane pin is fed from the clock port by a trunk of its own, up the west
 # strip and along the channel north of the lane, with a buffer every step
 # (about 120 um is the fastest for a BUFx16f on these layers).
@@ -198,39 +172,5 @@ proc align_lane_clocks {lanes insertion port buffer_name {tolerance 8.0}} {
     set added [delay_lane_clocks [list $name] $insertion $port $buffer_name $aim]
     utl::info FLW 315 [format "%s clock pin at %.1f ps after global route, aim %.1f ps: %d delay buffers out, %d in." \
       $name [expr {[clock_arrival $name/clk] + $error}] $target $removed $added]
-  }
-}
-
-# SRAM clock pins are brought to their aims after global routing in the same
-# way: the placement estimate had them up to 90 ps late against the routed
-# wires, so routed SRAMs came out early. Only early pins can be mended, with
-# delay buffers at the pin.
-proc align_macro_clocks {masters offsets port buffer_name {tolerance 8.0}} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set macros {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $masters} { lappend macros $inst }
-  }
-  estimate_parasitics -global_routing
-  set mean [mean_register_arrival $port]
-  foreach inst $macros { set routed([$inst getName]) [clock_arrival [$inst getName]/clk] }
-  estimate_parasitics -placement
-  foreach inst $macros {
-    set name   [$inst getName]
-    set target [expr {$mean + [macro_offset $offsets $inst]}]
-    set error  [expr {$routed($name) - [clock_arrival $name/clk]}]
-    set aim    [expr {$target - $error}]
-    lassign [[$inst findITerm clk] getAvgXY] found x y
-    set step 0
-    while {$step < 10 && [clock_arrival $name/clk] < $aim - $tolerance} {
-      insert_buffer -buffer_cell $buffer_name -load_pins [get_pins $name/clk] \
-        -location [list [expr {double($x) / $dbu - 2.0 - 1.5 * $step}] [expr {double($y) / $dbu}]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
-      estimate_parasitics -placement
-      incr step
-    }
-    utl::info FLW 316 [format "%s clocked at %+.0f ps after global route, aim %+.0f ps: %d delay buffers in." \
-      $name [expr {[clock_arrival $name/clk] + $error - $mean}] [expr {$target - $mean}] $step]
   }
 }

@@ -15,14 +15,13 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30
 
 # Clock gates whose registers come out late are fed from higher up the
-# tree. SRAM clock pins then go onto the register tree: fold macros with the
-# registers, cuckoo macros 60 ps ahead, which R6 gains from the short R5.
+# tree. SRAM clock pins then go onto the register tree at their aims.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 advance_clock_gates clk BUFx12f_ASAP7_75t_L
-attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L {fakeram_256x128 0 fakeram_256x64 -60}
+attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L $sram_clock_offsets 4 0.1 "" BUFx12f_ASAP7_75t_L
 detailed_placement
 
 # Constraints again, now with the tree's latency

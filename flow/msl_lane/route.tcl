@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# SRAM clock pins back onto their aims with routed wires
+align_macro_clocks [list $fold_master $cuckoo_master] $sram_clock_offsets clk BUFx4f_ASAP7_75t_L
+detailed_placement
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
 # Repair on routed estimates, then route the changes again. Under case
 # analysis scan_en's tree carries no transition, so its slews are repaired
 # first with the enable free.

@@ -31,6 +31,10 @@ file mkdir $report_dir
 set macros          {fakeram_256x128 fakeram_256x64}
 set fold_master     fakeram_256x128
 set cuckoo_master   fakeram_256x64
+
+# SRAM clock aims against the mean register arrival (ps). The cuckoo macros
+# are clocked early, which R6 gains from the short R5 (runs/r03).
+set sram_clock_offsets {fakeram_256x128 0 fakeram_256x64 -60}
 set block_views     {}
 
 # Floorplan (um)
