@@ -126,7 +126,8 @@ target_run = \
       tail -5 $(1); echo "FAIL $(notdir $(1)): the session ended without a verdict"; fi; \
     [ $$result = 0 ]; }
 
-# Every session runs before the verdict.
+# Every session runs before the verdict. The corners run slow first, since
+# the fast corner's clock aims scale with the slow corner's insertion delay.
 .PHONY: measure
 measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	@mkdir -p $(TARGETS_DIR)
@@ -145,7 +146,8 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	  common="TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
 	    TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
 	  $(foreach scope,lane top flat,$(call target_run,$(TARGETS_DIR)/$(scope)_$${mode}_$$corner.log, \
-	    TARGET_SCOPE=$(scope) $$common $(call target_settings_$(scope),$$mode)) || status=1; ) \
+	    TARGET_SCOPE=$(scope) $$common TARGET_REFERENCE_LOG=$(TARGETS_DIR)/$(scope)_$${mode}_SS.log \
+	    $(call target_settings_$(scope),$$mode)) || status=1; ) \
 	done; done; \
 	common="TARGET_MODE=func TARGET_CORNER=TT TARGET_CHECKS=clock_pins TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
 	  TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
@@ -190,6 +192,10 @@ measure-refuses:
 	@$(call refuses,sram_aim,^FAIL clock_clk_lane_SS: .*u_macro/clk,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \
 	  TARGET_LANE_NETLIST=$(CASES)/measure_lane_sram.v TARGET_MACROS=fakeram_256x64 \
 	  TARGET_CLOCK_PLANS=flow/msl_lane/setup.tcl TARGET_SDC=$(CASES)/measure_clocks.sdc)
+	@$(call refuses,aim_scale,^FAIL clock_clk_lane_FF: no clock_clk_lane_SS_insertion_mean_ps,TARGET_SCOPE=lane \
+	  TARGET_CHECKS=clocks $(case_lane) TARGET_CORNER=FF TARGET_LANE_NETLIST=$(CASES)/measure_lane_sram.v \
+	  TARGET_MACROS=fakeram_256x64 TARGET_CLOCK_PLANS=flow/msl_lane/setup.tcl TARGET_SDC=$(CASES)/measure_clocks.sdc \
+	  TARGET_REFERENCE_LOG=$(CASES)/measure_missing.log)
 	@$(call refuses,clock_pins,^FAIL clock_pins_lane_func_TT:,TARGET_SCOPE=lane TARGET_CHECKS=clock_pins $(case_lane) \
 	  TARGET_CORNER=TT TARGET_SDC=$(CASES)/measure_clock_pins.sdc)
 	@$(call refuses,clock_slew,^FAIL clock_slew_lane_func_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clock_slew $(case_lane) \

@@ -313,6 +313,29 @@ proc sram_aim {aims pin} {
   return ""
 }
 
+# The aims are set at SS. At another corner they scale with the mean
+# register insertion delay, taken at SS from the log of that corner's
+# session (TARGET_REFERENCE_LOG), since the tree's delays scale with the
+# corner. Without that figure the check fails.
+proc aim_scale {name clock_name corner center} {
+  global scope
+  if {$corner eq "SS"} { return 1.0 }
+  set log [setting TARGET_REFERENCE_LOG]
+  set figure clock_${clock_name}_${scope}_SS_insertion_mean_ps
+  set reference ""
+  if {$log ne "" && [file exists $log]} {
+    set handle [open $log]
+    regexp -line "^FIGURE $figure +(\\S+)\$" [read $handle] -> reference
+    close $handle
+  }
+  if {![string is double -strict $reference] || $reference <= 0} {
+    verdict $name 0 "no $figure in the reference log ($log) to scale the aims by"
+    return ""
+  }
+  figure ${name}_aim_scale [format %.3f [expr {$center / $reference}]]
+  return [expr {$center / $reference}]
+}
+
 # Registers and SRAM clock pins of each clock; the lanes' timing views are no
 # sinks at the top, which counts only its own. Every register is held to 5%
 # of the period from the registers' mean arrival, the bound that sign-off
@@ -345,6 +368,8 @@ proc measure_clocks {corner} {
     set unclocked [expr {[llength $registers] + [llength $srams] - [dict size $register_times] - [dict size $sram_times]}]
 
     set center [mean [dict values $register_times]]
+    set scale [aim_scale $name $clock_name $corner $center]
+    if {$scale eq ""} { continue }
     set all [concat [dict values $register_times] [dict values $sram_times]]
     set earliest [tcl::mathfunc::min {*}$all]
     set latest   [tcl::mathfunc::max {*}$all]
@@ -365,6 +390,7 @@ proc measure_clocks {corner} {
           lappend unplanned $pin
           continue
         }
+        set offset [expr {$offset * $scale}]
       }
       set distance [expr {abs($time - $center - $offset)}]
       if {$distance > $deviation} {
@@ -387,8 +413,8 @@ proc measure_clocks {corner} {
       figure ${name}_sram_from_mean_ps [format %.1f $mean_distance]
     }
     figure ${name}_deviation_ps [format %.1f $deviation]
-    set detail [format "%d registers, %d SRAM clock pins, farthest from its aim %s at %.1f ps (mean register arrival %.1f ps), limit %.1f ps" \
-                  [dict size $register_times] [dict size $sram_times] $worst $deviation $center $limit]
+    set detail [format "%d registers, %d SRAM clock pins, farthest from its aim %s at %.1f ps (mean register arrival %.1f ps, aims scaled by %.3f), limit %.1f ps" \
+                  [dict size $register_times] [dict size $sram_times] $worst $deviation $center $scale $limit]
     if {$unclocked} { append detail ", $unclocked sinks without a clock arrival" }
     if {[llength $unplanned]} { append detail ", no aim for [lrange $unplanned 0 4]" }
     verdict $name [expr {$deviation <= $limit && $unclocked == 0 && [llength $unplanned] == 0}] $detail

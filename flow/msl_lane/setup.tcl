@@ -75,10 +75,13 @@ set pipeline_stages {
 # Setup slack that repair keeps in hand at a stage, on top of the clock's
 # uncertainty (ps). R6 keeps 120 ps for the parity change (Design Plan,
 # section 4), and 10 ps more stand for the difference between the layout
-# tool's extraction and sign-off's. The reserve is held as uncertainty on the
-# stage's capturing clock pins while the placer and repair run, and released
-# before the stage reports, which give the true slack.
-set stage_reserves {R6 130}
+# tool's extraction and sign-off's. R1's pin paths have 0 to 4 ps by the
+# stage arithmetic, and sign-off read the write bus 1.2 ps worse than the
+# layout tool (run 21's first trial), so R1 keeps 4 ps. The reserve is held
+# as uncertainty on the stage's capturing clock pins while the placer and
+# repair run, and released before the stage reports, which give the true
+# slack.
+set stage_reserves {R6 130 R1 4}
 
 proc stage_reserve_pins {name} {
   global pipeline_stages

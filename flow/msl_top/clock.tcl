@@ -30,8 +30,10 @@ advance_clock_gates clk BUFx12f_ASAP7_75t_L
 # The cuckoo shadows and the counts are clocked a little late, since their
 # read paths had 190 to 260 ps to spare and their address and enable paths
 # missed. More does not pay: at +100 ps the 50 ps hold of the macro inputs
-# put five hold buffers on each address path.
-attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L $sram_clock_offsets 4 1.0 BUFx4f_ASAP7_75t_L
+# put five hold buffers on each address path. A pin buffer beside each
+# clock pin keeps the macro's load off the wire from its tap.
+attach_sram_clocks_at $sram_clocks BUFx12f_ASAP7_75t_L $sram_clock_offsets 4 1.0 BUFx4f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L
 detailed_placement
 estimate_parasitics -placement
 

@@ -145,8 +145,8 @@ foreach name $lane_names {
 # can move a pin by more than the estimate said: in run 20's first trials
 # the count macro took eight delay buffers at global route and came out
 # 90 ps after the mean at SS, against an aim of +20 ps. A pin more than half
-# a delay buffer late loses the delay buffers next to it, as a lane pin
-# does.
+# a delay buffer late loses the delay buffers next to it, or next to its
+# pin buffer, as a lane pin does.
 set macro_late_buffers {}
 set macro_mean [mean_register_arrival clk]
 foreach inst [$block getInsts] {
@@ -154,13 +154,18 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set aim [expr {$macro_mean + [macro_offset $sram_clock_offsets $inst]}]
   set pin [$inst findITerm clk]
+  set driver [pin_driver $pin]
+  if {$driver ne "" && [string match sram_clock_pin_buffer* [$driver getName]]} {
+    set pin [$driver findITerm A]
+  }
   set arrival [clock_arrival $name/clk]
   set before $arrival
   set removed 0
   while {1} {
     set driver [pin_driver $pin]
     if {$driver eq "" || ![string match sram_clock_delay* [$driver getName]]} { break }
-    set delay [expr {$arrival - [clock_arrival [$driver getName]/A]}]
+    set load [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set delay [expr {[clock_arrival $load] - [clock_arrival [$driver getName]/A]}]
     if {$arrival - $aim < $delay / 2} { break }
     lappend macro_late_buffers [$driver getName]
     set arrival [expr {$arrival - $delay}]
