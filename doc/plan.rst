@@ -630,8 +630,12 @@ registers carry the reserve and 10 ps more as clock uncertainty, so that
 repair sizes and buffers their paths for 130 ps of slack and not for zero.
 The reserve is released before each stage reports. Without it, repair left
 the key copy of each way driving the compares of its four banks through
-weak inverters, and R6 kept 49.8 ps (run 19); with it R6 keeps 177.9 ps
-(run 20).
+weak inverters, and R6 kept 49.8 ps (run 19); with it R6 kept 177.9 ps
+(run 20), and 142.5 ps once the cuckoo macros came back to their aim of
+-60 ps (run 21, section 11). The write bus's pin registers keep 4 ps the
+same way, since sign-off read their paths 1.2 ps worse than the layout
+tool and missed by 0.9 ps in run 21's first trial. The key pins keep none,
+because a setup reserve there grew their hold padding.
 
 The first floorplan, from the first synthesis (21,606 cells), shows that the
 cell estimate is far above what the lane needs. With 3,994 um2 of cells the

@@ -28,9 +28,11 @@ input_cts    := 3_place
 input_route  := 4_cts
 input_finish := 5_route
 
-# The top places the lane's abstract.
+# The top places the lane's abstract and times it by its views at every
+# stage, so that new views redo every stage, even where the abstract and
+# thus the floorplan come out the same.
 msl_top_VIEWS := $(BUILD)/msl_lane/views/msl_lane.lef $(BUILD)/msl_lane/views/msl_lane_SS.lib \
-                 $(BUILD)/msl_lane/views/msl_lane_SS.insertion
+                 $(BUILD)/msl_lane/views/msl_lane_FF.lib $(BUILD)/msl_lane/views/msl_lane_SS.insertion
 
 # $(call run_stage,block,script,log,settings): one session of the layout tool
 run_stage = \
@@ -58,9 +60,9 @@ define stage_rules
 $(2)-$(1): $(BUILD)/$(1)/$(stage_$(2)).odb
 
 $(BUILD)/$(1)/$(stage_$(2)).stamp: FORCE \
-    $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v $($(1)_VIEWS))
+    $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v) $($(1)_VIEWS)
 	$$(call write_stamp, \
-	  $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v $($(1)_VIEWS)) \
+	  $(if $(input_$(2)),$(BUILD)/$(1)/$(input_$(2)).odb,$(SYNTH_DIR)/$(1)/1_synth.v) $($(1)_VIEWS) \
 	  constraints/$(1).func.sdc flow/$(1)/setup.tcl $(foreach script,$(script_$(2)),flow/$(1)/$(script).tcl) \
 	  $(FLOW_LIB) flow/flow.mk, $$(TOOL_VERSIONS))
 

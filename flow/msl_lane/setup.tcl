@@ -75,18 +75,22 @@ set pipeline_stages {
 # Setup slack that repair keeps in hand at a stage, on top of the clock's
 # uncertainty (ps). R6 keeps 120 ps for the parity change (Design Plan,
 # section 4), and 10 ps more stand for the difference between the layout
-# tool's extraction and sign-off's. R1's pin paths have 0 to 4 ps by the
-# stage arithmetic, and sign-off read the write bus 1.2 ps worse than the
-# layout tool (run 21's first trial), so R1 keeps 4 ps. The reserve is held
-# as uncertainty on the stage's capturing clock pins while the placer and
-# repair run, and released before the stage reports, which give the true
-# slack.
-set stage_reserves {R6 130 R1 4}
+# tool's extraction and sign-off's. The write bus's pin registers have 4 ps
+# by the stage arithmetic, and sign-off read them 1.2 ps worse than the
+# layout tool (run 21's first trial), so they keep 4 ps. The key pins are
+# left out: their hold padding at FF would grow with a setup reserve. The
+# reserve is held as uncertainty on the capturing clock pins while the
+# placer and repair run, and released before the stage reports, which give
+# the true slack.
+set reserve_endpoints {write_bus {fold_write_*/D cuckoo_write_*/D}}
+set stage_reserves    {R6 130 write_bus 4}
 
 proc stage_reserve_pins {name} {
-  global pipeline_stages
+  global pipeline_stages reserve_endpoints
+  set patterns [expr {[dict exists $pipeline_stages $name] ? [dict get $pipeline_stages $name]
+                                                             : [dict get $reserve_endpoints $name]}]
   set clock_pins {}
-  foreach pin [get_pins -quiet -hierarchical [dict get $pipeline_stages $name]] {
+  foreach pin [get_pins -quiet -hierarchical $patterns] {
     set register [get_full_name [get_cells -of_objects $pin]]
     set clock_pin [get_pins -quiet $register/CLK]
     if {[llength $clock_pin] != 1} {
