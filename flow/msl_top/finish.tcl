@@ -61,6 +61,38 @@ proc slower_flavor {master} {
   return ""
 }
 
+# Flavor changes of the delay and trunk buffers ahead of a lane's clock pin,
+# nearest first from the given pin of the chain, until the pin is within
+# 2.5 ps of its aim: a faster one where the pin is late, a slower one where
+# it is early. A flavor keeps the footprint and the wires. Returns the
+# error left and the number of changes.
+proc trim_lane_clock {name node load residual} {
+  set swaps 0
+  while {abs($residual) > 2.5} {
+    set driver [pin_driver $node]
+    if {$driver eq "" || ![string match ${name}_clock_* [$driver getName]]} { break }
+    set buffer [$driver getName]
+    set old [get_lib_cells -of_objects [get_cells $buffer]]
+    set new [expr {$residual > 0 ? [faster_flavor [get_name $old]] : [slower_flavor [get_name $old]]}]
+    if {$new ne ""} {
+      set held [$driver isDoNotTouch]
+      if {$held} { $driver setDoNotTouch 0 }
+      set was [clock_arrival $load]
+      replace_cell [get_cells $buffer] $new
+      set change [expr {[clock_arrival $load] - $was}]
+      if {abs($residual + $change) < abs($residual) - 0.5} {
+        set residual [expr {$residual + $change}]
+        incr swaps
+      } else {
+        replace_cell [get_cells $buffer] $old
+      }
+      if {$held} { $driver setDoNotTouch 1 }
+    }
+    set node [$driver findITerm A]
+  }
+  return [list $residual $swaps]
+}
+
 # Lane clock pins on extracted wires
 # The pins were aligned on global-route estimates, and extraction moved them
 # by up to 30 ps against the top's registers. A late lane leaves the flat
@@ -103,35 +135,9 @@ foreach name $lane_names {
     $name $removed [expr {$extracted($name) - $arrival}] $gained($name)]
 
   # What is left of the error, less than half a delay buffer, goes by a
-  # threshold flavor of the delay and trunk buffers ahead of the pin,
-  # nearest first: a faster one where the pin is late, a slower one where it
-  # is early. A flavor keeps the footprint and the wires.
+  # threshold flavor of the buffers ahead of the pin.
   set before_ff [scene_arrival $load FF late]
-  set residual [expr {$arrival - $target}]
-  set swaps 0
-  set node $pin
-  while {abs($residual) > 2.5} {
-    set driver [pin_driver $node]
-    if {$driver eq "" || ![string match ${name}_clock_* [$driver getName]]} { break }
-    set buffer [$driver getName]
-    set old [get_lib_cells -of_objects [get_cells $buffer]]
-    set new [expr {$residual > 0 ? [faster_flavor [get_name $old]] : [slower_flavor [get_name $old]]}]
-    if {$new ne ""} {
-      set held [$driver isDoNotTouch]
-      if {$held} { $driver setDoNotTouch 0 }
-      set was [clock_arrival $load]
-      replace_cell [get_cells $buffer] $new
-      set change [expr {[clock_arrival $load] - $was}]
-      if {abs($residual + $change) < abs($residual) - 0.5} {
-        set residual [expr {$residual + $change}]
-        incr swaps
-      } else {
-        replace_cell [get_cells $buffer] $old
-      }
-      if {$held} { $driver setDoNotTouch 1 }
-    }
-    set node [$driver findITerm A]
-  }
+  lassign [trim_lane_clock $name $pin $load [expr {$arrival - $target}]] residual swaps
   if {$swaps > 0} {
     set gained($name) [expr {$gained($name) + $before_ff - [scene_arrival $load FF late]}]
   }
@@ -489,15 +495,30 @@ if {[llength $touched] > 0} {
   detailed_route -output_drc $report_dir/6_final_drc.rpt -verbose 1
 }
 
+# Lane clock pins on the final wires
+# An early lane gets its delay buffers on estimates and is routed after
+# them: in run 21 lane 2 came out 5 ps after the others, which moved the
+# flat design's mean arrival and left lane 0's key_tag[5] 5.3 ps short of
+# its budget. On the final extraction every lane pin is trimmed once more by
+# flavors ahead of it, which need no wiring.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_repair.spef
+read_spef $build_dir/6_repair.spef
+set target [expr {[mean_register_arrival clk] - $insertion}]
+foreach name $lane_names {
+  set pin [[$block findInst $name] findITerm clk]
+  set arrival [clock_arrival $name/clk]
+  lassign [trim_lane_clock $name $pin $name/clk [expr {$arrival - $target}]] residual swaps
+  utl::info FLW 336 [format "%s clock pin at %+.1f ps from its aim on the final wires, %+.1f ps after %d flavor changes." \
+    $name [expr {$arrival - $target}] $residual $swaps]
+}
+
 # Faster flavors on the key chains
 # Flat timing reads every key into the lanes 10 to 13 ps later than the
 # top's view of the lanes does (runs/r14). A key chain with less than 15 ps
 # of setup slack takes the faster threshold flavor of its buffers, the
 # slowest first, while its fast-corner hold keeps the guard of the hold
 # buffers. A flavor has the same footprint and pins, so no wire changes.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_repair.spef
-read_spef $build_dir/6_repair.spef
 set swapped 0
 foreach port [get_ports key*] {
   set setup [port_slack $port max SS]
