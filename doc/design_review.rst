@@ -5,14 +5,14 @@ Antigorite-MSL Design Review
 The plan was reviewed before design work from the specification and the plan
 alone. The review worked concrete cases through it, recomputed its budgets
 and reported only faults that it could show. A second review of the port
-budgets added rows 13 and 14; row 15 comes from the project's own
-sign-off run of the top, row 16 from its flat timing and rows 17 and 18
-from its lane port budget measure. Each fault, its fix in the Antigorite-MSL
-Design Plan and the test or run that covers it are given in the next table.
-Tests are runs of the testbench with the named ``+test`` argument. The
-status gives the result of the last run of each test or check on the layouts
-of runs 09 to 20, and names the row of ``signoff/pending`` where the case
-is still open.
+budgets added rows 13 and 14; row 15 comes from the project's own sign-off
+run of the top, rows 16 and 19 from its flat timing, rows 17 and 18 from its
+lane port budget measure and row 20 from its clock measure. Each fault, its
+fix in the Antigorite-MSL Design Plan and the test or run that covers it are
+given in the next table. Tests are runs of the testbench with the named
+``+test`` argument. The status gives the result of the last run of each test
+or check on the layouts of runs 09 to 21, and names the row of
+``signoff/pending`` where the case is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | No. | Failing case                                 | Severity     | Fix                                      | Covered by                 | Status     |
@@ -187,4 +187,14 @@ is still open.
 |     | ps of hold at FF where the top read 37.2 ps, |              |                                          |                            |            |
 |     | and with hold padding alone scan_out[34] at  |              |                                          |                            |            |
 |     | -11.0 ps of setup at SS.                     |              |                                          |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 20  | SRAM clocks off their aims. Each lane macro  | Target       | A pin buffer beside each macro clock pin | The clock measure (make    | passes     |
+|     | hung at the end of the wire from its tap,    | (clock skew, | keeps the macro load off the tap wire,   | measure) against the clock | (run 21)   |
+|     | up to 164 um from an early tap, and the      | clock-pin    | and every macro is aimed again after     | plan at SS and FF, and its |            |
+|     | placement estimate priced that wire at twice | slew)        | global routing with delay buffers ahead  | clock-pin slew check at TT |            |
+|     | its routed delay: routed cuckoo macros came  |              | of it (plan section 11). The measure     |                            |            |
+|     | 146 ps before the registers against an aim   |              | holds each SRAM to 5% of the period from |                            |            |
+|     | of 60 ps, with 164 ps of slew at the pin,    |              | its aim. Found by the project's clock    |                            |            |
+|     | and the top's count macro 58 ps late against |              | measure and a probe of the routed lane.  |                            |            |
+|     | +20 ps (run 20).                             |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -489,16 +489,18 @@ proc measure_clock_pins {mode corner} {
   set limit [setting TARGET_CLOCK_PIN_SLEW_PS 60]
   set name clock_pins_${scope}_${mode}_$corner
 
-  set sources {}
-  foreach clock [all_clocks] { lappend sources {*}[get_property $clock sources] }
+  # Sinks by kind, through the hierarchy of a flat design
+  set sinks [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ ICG* || ref_name == msl_lane"] {
+    lappend sinks {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  }
   set worst 0.0
   set worst_pin ""
   set over 0
   set pins 0
   set unreached 0
-  foreach pin [get_fanout -from $sources -trace_arcs all] {
-    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
-    if {![get_property $pin is_clock]} continue
+  foreach pin [lsort -unique $sinks] {
+    if {![sta::is_clock $pin]} continue
     set slew [pin_time $pin slew_max]
     if {$slew eq ""} {
       incr unreached
