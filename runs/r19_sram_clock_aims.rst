@@ -11,7 +11,7 @@ measured at all. This run found the cause, changed the lane's and the
 top's SRAM clocking (commits e585dc4 and 0c49aca), held the lane's write
 bus to a setup reserve and made every top stage depend on the lane's views
 (6cdaad3), and trimmed the lane pins once more at the end of the top's
-finish stage (ad4c0f4).
+finish stage (ad4c0f4), and let slow key chains spend more hold.
 The RTL, the constraints and the floorplans are unchanged.
 
 Cause
@@ -65,6 +65,16 @@ insertion. Lane 2 came out 5.1 ps after its aim, since an early lane's
 delay buffers are placed on estimates and routed after, so the finish stage
 trims every lane pin once more by flavors on the final extraction (+2.2 ps).
 
+Lane 0's ``key_tag[5]`` then still reached its pin 4.7 ps after the lane's
+320 ps input budget at SS. The top's chain (a hold buffer and the input
+buffer, 64.8 ps) kept 6.6 ps of fast-corner hold against the lane view,
+under the 7 ps guard, so the finish stage took no faster buffer. A key
+chain still slower than 55 ps may now spend its hold down to a tighter
+guard, since flat timing reads the lanes' key hold easier than the views
+do. With 3 ps the budget passed at +5.6 ps, but sign-off read 0.4 ps of
+hold on five of lane 0's keys; with 5 ps the budget passes at +2.9 ps,
+sign-off reads +2.5 ps of hold and flat timing +7.4 ps into the lanes.
+
 Results
 =======
 
@@ -83,9 +93,11 @@ Clock-pin slew, lane SS                   164.4 ps              43.1 ps
 Clock-pin slew at TT, every level         not measured          41.2 ps at most
 R6 setup slack (lane, SS)                 177.9 ps              142.5 ps
 Lane sign-off setup / hold                +1.6 / +7.4 ps        +8.9 / +2.7 ps
-Top sign-off setup / hold                 +12.0 / +5.6 ps       +14.6 / +3.3 ps
+Top sign-off setup / hold                 +12.0 / +5.6 ps       +14.6 / +2.5 ps
 Flat setup / hold                         +8.3 / +3.4 ps        +5.7 / +7.3 ps
-Lane input budget, worst placement        +17.1 ps              -4.7 ps (miss)
+Lane input budget, worst placement        +17.1 ps              +2.9 ps
+Lane output budget, worst placement       +11.8 ps              +4.4 ps
+Lane input hold budget, worst, FF         +3.3 ps               +4.7 ps
 ========================================  ====================  ====================
 
 R6 gives up the time that the far macros took by arriving early, and keeps
@@ -96,13 +108,8 @@ lane's own 0 ps minimum input delay.
 Misses
 ======
 
-Two of the project's checks now miss, and stand in ``signoff/pending``.
-Lane 0's ``key_tag[5]`` reaches its pin 4.7 ps late against the lane's
-320 ps input budget at SS: the top's chain (a hold buffer and the input
-buffer, 64.8 ps) keeps 6.6 ps of fast-corner hold against the lane view,
-under the 7 ps guard, so the finish stage takes no faster buffer. Flat
-timing passes on the same path. At FF the top register
-``u_reset.lane3_rst_n`` lies 35.5 ps before the flat mean (29.8 ps from
-the top's own), since the lanes move the flat mean 5.6 ps later at FF
-while their pins are aimed at SS. The whole sign-off runs of this layout
-are recorded in ``runs/signoff.csv``.
+One of the project's checks misses and stands in ``signoff/pending``. At
+FF the top register ``u_reset.lane3_rst_n`` lies 35.5 ps before the flat
+mean (29.8 ps from the top's own), since the lanes move the flat mean
+5.6 ps later at FF while their pins are aimed at SS. The whole sign-off
+runs of this layout are recorded in ``runs/signoff.csv``.
