@@ -180,8 +180,8 @@ are listed in the next table. The timing views are written one corner per
 session, from constraints without the driving cell, so that the clock
 port's driver is not counted into every arc. With several corners loaded
 in one session the fast view would take the slow corner's delays and hide
-hold misses at the chip; in the lane's views of run 20 the clock-to-output
-of ``res_valid`` reads 405 ps at SS, 300 ps at TT and 241 ps at FF.
+hold misses at the chip; in the lane's views of run 21 the clock-to-output
+of ``res_valid`` reads 407 ps at SS, 301 ps at TT and 240 ps at FF.
 
 ============  ======================================================================
 View          Content
@@ -205,8 +205,8 @@ The top's timing model leaves out the write bus's two-cycle exceptions,
 which lie inside the top, and its arcs from the key ports and to the result
 ports are those of the top's constraints. The lane's port budgets hold in
 all four placements against the top's flight times (the project's budget
-measure on the layout of run 20, in both modes at SS and FF). The ECO's databases and records are in
-``build/eco`` (``make eco``; section 8). Until the block signs off, the
+measure on the layout of run 21, in both modes at SS and FF). The ECO's
+databases and records are in ``build/eco`` (``make eco``; section 8). Until the block signs off, the
 views come from the best routed databases, and the README says that they
 are not signed off.
 

@@ -237,13 +237,22 @@ eco-measure: $(ECO_INPUTS)
 	  common="TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_LANE_NETLIST=$(ECO_MEASURE_DIR)/msl_lane/netlist.v \
 	    TARGET_TOP_NETLIST=$(ECO_MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(eco_lane_spef) TARGET_TOP_SPEF=$(eco_top_spef)"; \
 	  $(call target_run,$(ECO_MEASURE_DIR)/targets/lane_$${mode}_$$corner.log,TARGET_SCOPE=lane $$common \
-	    $(call target_settings_lane,$$mode)) || status=1; \
+	    TARGET_REFERENCE_LOG=$(ECO_MEASURE_DIR)/targets/lane_$${mode}_SS.log $(call target_settings_lane,$$mode)) || status=1; \
 	  $(call target_run,$(ECO_MEASURE_DIR)/targets/top_$${mode}_$$corner.log,TARGET_SCOPE=top $$common \
-	    TARGET_MACROS='$(msl_top_TIMING_MACROS)' TARGET_SDC=constraints/msl_top.$$mode.sdc \
-	    TARGET_VIEWS=$(ECO_LANE)/views/msl_lane_SS.lib) || status=1; \
+	    TARGET_REFERENCE_LOG=$(ECO_MEASURE_DIR)/targets/top_$${mode}_SS.log \
+	    $(call target_settings_top,$$mode) TARGET_VIEWS=$(ECO_LANE)/views/msl_lane_SS.lib) || status=1; \
 	  $(call target_run,$(ECO_MEASURE_DIR)/targets/flat_$${mode}_$$corner.log,TARGET_SCOPE=flat $$common \
-	    $(call target_settings_flat,$$mode)) || status=1; \
+	    TARGET_REFERENCE_LOG=$(ECO_MEASURE_DIR)/targets/flat_$${mode}_SS.log $(call target_settings_flat,$$mode)) || status=1; \
 	done; done; \
+	common="TARGET_MODE=func TARGET_CORNER=TT TARGET_CHECKS=clock_pins \
+	  TARGET_LANE_NETLIST=$(ECO_MEASURE_DIR)/msl_lane/netlist.v TARGET_TOP_NETLIST=$(ECO_MEASURE_DIR)/msl_top/netlist.v \
+	  TARGET_LANE_SPEF=$(eco_lane_spef) TARGET_TOP_SPEF=$(eco_top_spef)"; \
+	$(call target_run,$(ECO_MEASURE_DIR)/targets/lane_func_TT.log,TARGET_SCOPE=lane $$common \
+	  $(call target_settings_lane,func)) || status=1; \
+	$(call target_run,$(ECO_MEASURE_DIR)/targets/top_func_TT.log,TARGET_SCOPE=top $$common \
+	  $(call target_settings_top,func) TARGET_VIEWS=$(ECO_LANE)/views/msl_lane_SS.lib) || status=1; \
+	$(call target_run,$(ECO_MEASURE_DIR)/targets/flat_func_TT.log,TARGET_SCOPE=flat $$common \
+	  $(call target_settings_flat,func)) || status=1; \
 	if [ $$status != 0 ]; then echo "FAIL measure of the ECO (logs in $(ECO_MEASURE_DIR)/targets)"; exit 1; fi; \
 	echo "PASS measure of the ECO"
 
