@@ -2,18 +2,18 @@ name,figure,value
 msl_lane,bench_cycles,217952
 msl_lane,bench_latency_cycles,9
 msl_lane,bench_lookups_per_kcycle,3875
-msl_lane,cell_area_um2,6732.33
+msl_lane,cell_area_um2,6563.92
 msl_lane,core_area_um2,43336.9
 msl_lane,die_area_um2,43791.4
 msl_lane,excepted_endpoints,0
 msl_lane,exceptions,2
-msl_lane,hold_slack_ns,0.00741
+msl_lane,hold_slack_ns,0.002703
 msl_lane,period_ns,0.678
-msl_lane,power_mw,261.057
-msl_lane,setup_slack_ns,0.001636
+msl_lane,power_mw,261.173
+msl_lane,setup_slack_ns,0.008891
 msl_lane,synth_cells,24981
 msl_lane,timed_endpoints,43560
-msl_lane,wire_length_um,473420
+msl_lane,wire_length_um,471681
 msl_lane_eco,bench_cycles,217952
 msl_lane_eco,bench_latency_cycles,9
 msl_lane_eco,bench_lookups_per_kcycle,3875
@@ -32,20 +32,20 @@ msl_lane_eco,wire_length_um,478239
 msl_top,bench_cycles,217952
 msl_top,bench_latency_cycles,9
 msl_top,bench_lookups_per_kcycle,3875
-msl_top,cell_area_um2,8276.58
+msl_top,cell_area_um2,8137.07
 msl_top,core_area_um2,259597
 msl_top,die_area_um2,260928
 msl_top,excepted_endpoints,2072
 msl_top,exceptions,16
-msl_top,hold_slack_ns,0.005638
+msl_top,hold_slack_ns,0.002527
 msl_top,max_delays_ns,0.678
 msl_top,multicycles,3
 msl_top,period_ns,0.678
-msl_top,power_mw,1204.95
-msl_top,setup_slack_ns,0.011978
+msl_top,power_mw,1205.3
+msl_top,setup_slack_ns,0.014584
 msl_top,synth_cells,29667
 msl_top,timed_endpoints,54968
-msl_top,wire_length_um,879420
+msl_top,wire_length_um,869931
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
