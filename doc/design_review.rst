@@ -87,8 +87,8 @@ or check on the layouts of runs 09 to 21, and names the row of
 |     | space.                                       |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 8   | R6 cannot keep its reserve for the parity    | Target       | R6 registers each way's hit and index,   | Signoff run of msl_lane:   | passes,    |
-|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, | 177.9 ps   |
-|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     | (run 20)   |
+|     | change. 520 ps of data path, 120 ps kept, 20 | (setup, and  | and the way select moves to R7. R6 is    | setup at SS after routing, | 142.5 ps   |
+|     | ps uncertainty, 25 ps setup and 26 ps OCV    | the late     | budgeted at 490 ps, R2 and R5 at 520 ps. | with the slack of each     | (run 21)   |
 |     | make 711 ps against 678 ps. Gate counts at   | change)      | The layout's repair holds R6's 120 ps    | stage and R6's recorded in |            |
 |     | SS with LVT give 664 ps for read, bank       |              | and 10 ps more as uncertainty on its     | runs/; make measure (r6)   |            |
 |     | select, compare, way select and wire, and    |              | capturing registers (run 20); without it |                            |            |
@@ -101,7 +101,7 @@ or check on the layouts of runs 09 to 21, and names the row of
 |     | 350 ps output budget, 720 ps in all.         | placements   | committed from those. Keys reach the     | the flat timing script in  | top, flat, |
 |     | key_slot at 450 ps left 208 ps to reach a    |              | lane pins by 320 ps and R1 by 298 ps     | all four placements        | budget     |
 |     | clock gate enable at the cuckoo holding      |              | after them. Lane budgets are 320 ps on   |                            | measure,   |
-|     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            | run 20)    |
+|     | registers 160 um away, which needs 219 to    |              | keys, 450 ps on key_slot, wr_* and       |                            | run 21)    |
 |     | 250 ps before OCV, in every lane.            |              | rst_n, and 370 ps on results. R9 is set  |                            |            |
 |     |                                              |              | in row 13.                               |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
@@ -129,7 +129,7 @@ or check on the layouts of runs 09 to 21, and names the row of
 |     | leave out clock insertion delay. R9 300 ps,  | (setup at    | arrival at the port registers (the       | (port budgets, port skew)  | (top, flat |
 |     | the top's 70 ps, the 300 ps output delay and | the result   | sign-off command's at_mean_arrival), and | in the signoff run of      | and        |
 |     | 20 ps uncertainty make 690 ps against 678 ps | ports)       | the chip aligns its clock to that        | msl_top, and the flat      | budgets,   |
-|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | run 20)    |
+|     | before any clock delay, and budgets counted  |              | arrival, an integration requirement. R9  | timing script              | run 21)    |
 |     | from the edge at the clk pin add R9's        |              | is budgeted from its own clock pin at    |                            |            |
 |     | insertion delay on top.                      |              | 270 ps, so R9 with 5% OCV (284 ps), 70   |                            |            |
 |     |                                              |              | ps, 300 ps and 20 ps make 674 ps.        |                            |            |
@@ -138,7 +138,7 @@ or check on the layouts of runs 09 to 21, and names the row of
 |     | change at 0 ps, while R1 captures one        | at FF)       | of 0 ps against the same reference, at   | (hold at FF, port skew) in | (sign-off, |
 |     | insertion delay later, so budgets counted    |              | the top and at the lane, and the key     | the signoff run of         | flat and   |
 |     | from the edge at the clk pin hide a hold     |              | paths carry the hold buffers they need.  | msl_top, and the flat      | budgets,   |
-|     | miss.                                        |              |                                          | timing script              | run 20)    |
+|     | miss.                                        |              |                                          | timing script              | run 21)    |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 15  | Write bus to lane 3 longer than a period.    | Target       | The engine loads the bus data two edges  | Top's sign-off timing, the | passes     |
 |     | The bus runs about 600 um from the engine's  | (setup at    | before it raises an enable and holds it  | flat timing script, and    | (bench,    |
@@ -160,9 +160,9 @@ or check on the layouts of runs 09 to 21, and names the row of
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 17  | Lane clocks apart at FF while aligned at SS. | Target (lane | Matched trunks: every lane trunk has the | The lane port budget       | passes     |
 |     | The nearest lane made up its trunk delay     | budgets at   | farthest one's length, a shorter one     | measure (make measure) in  | (pins      |
-|     | with ten delay cells and the farthest with   | SS)          | zigzagging along the channel east of its | all four placements, and   | within 9.4 |
+|     | with ten delay cells and the farthest with   | SS)          | zigzagging along the channel east of its | all four placements, and   | within 9.0 |
 |     | 515 um of trunk wire; cells slow down more   |              | pin, and the finish stage trims each pin | the flat timing script     | ps at FF,  |
-|     | than wires from FF to SS, so with the pins   |              | to 2.5 ps of its aim by the flavor of    |                            | run 20)    |
+|     | than wires from FF to SS, so with the pins   |              | to 2.5 ps of its aim by the flavor of    |                            | run 21)    |
 |     | within 4 ps at SS the nearest lane came 18.5 |              | the buffers ahead of it (plan section    |                            |            |
 |     | ps before the farthest at FF, its result     |              | 11). Found by the project's lane port    |                            |            |
 |     | ports needed that much more hold padding at  |              | budget measure.                          |                            |            |
@@ -173,13 +173,13 @@ or check on the layouts of runs 09 to 21, and names the row of
 | 18  | Shift-mode budgets leave the top nothing.    | Target (lane | The lane takes 3.3 ns each way in mode   | The signoff run of         | passes     |
 |     | The lane gave the outside 3 ns each way in   | budgets,     | shift, 300 ps more than the top gives    | msl_lane in mode shift,    | (lane,     |
 |     | mode shift, and so did the top, so that the  | shift)       | the outside (plan section 13.3); the     | and the lane port budget   | measure,   |
-|     | top's port buffers, hold chains and the      |              | lane's shift paths keep over 6 ns of     | measure                    | run 20)    |
+|     | top's port buffers, hold chains and the      |              | lane's shift paths keep over 6 ns of     | measure                    | run 21)    |
 |     | key_slot fan-out had 0 ps: the budget        |              | slack. Found by the project's lane port  |                            |            |
 |     | measure missed by 38 to 148 ps in every      |              | budget measure.                          |                            |            |
 |     | placement (run 17).                          |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | 19  | The top's own scan outputs read worse flat   | Target (flat | While the top's repair runs, its own     | The flat timing script     | passes     |
-|     | than at the top. Their budgets count from    | hold and     | scan outputs carry 45 ps of setup and 35 | (make flat-timing)         | (run 20)   |
+|     | than at the top. Their budgets count from    | hold and     | scan outputs carry 45 ps of setup and 35 | (make flat-timing)         | (run 21)   |
 |     | the mean arrival, a top register at the top  | setup)       | ps of hold in hand in their output       |                            |            |
 |     | and a lane register flat, which shares only  |              | delays (plan section 13.5). Found by the |                            |            |
 |     | the root with the launch. In run 20's first  |              | project's flat timing.                   |                            |            |

@@ -111,5 +111,20 @@ Misses
 One of the project's checks misses and stands in ``signoff/pending``. At
 FF the top register ``u_reset.lane3_rst_n`` lies 35.5 ps before the flat
 mean (29.8 ps from the top's own), since the lanes move the flat mean
-5.6 ps later at FF while their pins are aimed at SS. The whole sign-off
-runs of this layout are recorded in ``runs/signoff.csv``.
+5.6 ps later at FF while their pins are aimed at SS.
+
+Sign-off
+========
+
+All ran on signoff 1.6d in the working build, one whole run at a time:
+``signoff run signoff/NAME.toml --record``, with their figures in
+``runs/signoff.csv``. The lane gives SIGNOFF PASS (29 checks) and the
+lane ECO SIGNOFF PASS (30 checks, +8.1 ps setup, +2.9 ps hold). The top
+gives SIGNOFF OPEN (29 checks pass) and the top on the ECO lane SIGNOFF
+OPEN (30 checks pass), each with ir alone open: the command reads 5.8174%
+and 7.9583% (ECO 5.8414% and 7.9913%), the same as on run 20's layout,
+and ``make top-ir`` reads the top grid at 0.79% and 1.54%, with the lane
+1.33% and 2.09% against 3%. ``make scan`` passes every chain at both
+levels. CI in a fresh clone at commit 531295f passed its 24 steps in 68
+minutes, and its final databases of both levels are byte for byte those
+signed off here. ``make signoff`` from a clean checkout was not run.

@@ -17,18 +17,18 @@ msl_lane,wire_length_um,471681
 msl_lane_eco,bench_cycles,217952
 msl_lane_eco,bench_latency_cycles,9
 msl_lane_eco,bench_lookups_per_kcycle,3875
-msl_lane_eco,cell_area_um2,6902.39
+msl_lane_eco,cell_area_um2,6734.01
 msl_lane_eco,core_area_um2,43336.9
 msl_lane_eco,die_area_um2,43791.4
 msl_lane_eco,excepted_endpoints,0
 msl_lane_eco,exceptions,2
-msl_lane_eco,hold_slack_ns,0.007291
+msl_lane_eco,hold_slack_ns,0.00293
 msl_lane_eco,period_ns,0.678
-msl_lane_eco,power_mw,261.356
-msl_lane_eco,setup_slack_ns,0.004299
+msl_lane_eco,power_mw,261.477
+msl_lane_eco,setup_slack_ns,0.008109
 msl_lane_eco,synth_cells,26185
 msl_lane_eco,timed_endpoints,43582
-msl_lane_eco,wire_length_um,478239
+msl_lane_eco,wire_length_um,476547
 msl_top,bench_cycles,217952
 msl_top,bench_latency_cycles,9
 msl_top,bench_lookups_per_kcycle,3875
@@ -49,17 +49,17 @@ msl_top,wire_length_um,869931
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
-msl_top_eco,cell_area_um2,8276.58
+msl_top_eco,cell_area_um2,8137.07
 msl_top_eco,core_area_um2,259597
 msl_top_eco,die_area_um2,260928
 msl_top_eco,excepted_endpoints,2072
 msl_top_eco,exceptions,16
-msl_top_eco,hold_slack_ns,0.005634
+msl_top_eco,hold_slack_ns,0.002526
 msl_top_eco,max_delays_ns,0.678
 msl_top_eco,multicycles,3
 msl_top_eco,period_ns,0.678
-msl_top_eco,power_mw,1208.78
-msl_top_eco,setup_slack_ns,0.01198
+msl_top_eco,power_mw,1209.61
+msl_top_eco,setup_slack_ns,0.014584
 msl_top_eco,synth_cells,29667
 msl_top_eco,timed_endpoints,54968
-msl_top_eco,wire_length_um,879420
+msl_top_eco,wire_length_um,869931
