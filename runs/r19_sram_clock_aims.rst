@@ -113,6 +113,13 @@ FF the top register ``u_reset.lane3_rst_n`` lies 35.5 ps before the flat
 mean (29.8 ps from the top's own), since the lanes move the flat mean
 5.6 ps later at FF while their pins are aimed at SS.
 
+A weakness remains in the clock-path slew check, which an SDC limit
+(``set_max_transition -clock_path``) would enable: it walks the clock's
+fanout, which stops at a hierarchical instance, so flat it would read only
+the top's pins. No constraint file sets such a limit, so the check is
+skipped with that reason at every level, and the clock-pin check above,
+which reads the sinks through the hierarchy, stands for the plan's limit.
+
 Sign-off
 ========
 
