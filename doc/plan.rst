@@ -745,6 +745,14 @@ buffer late loses the delay buffers next to it: in the first trials of run
 Balancing the lane pins inside the top's tree, with the lanes' insertion
 from their timing models, gave a tree of 24 levels and about 880 ps
 (runs/r08).
+The tree builder leaves a lone register far from the others on a chain of
+buffers of its own: in run 21 the reset distribution registers in the lane
+channels came 22 to 30 ps before the top's mean, and u_reset.lane3_rst_n
+35.5 ps before the flat design's mean at FF (runs/r19). On the extracted
+routes of the finish stage, a top register more than 15 ps from the mean
+at SS or FF takes slower or faster threshold flavors of the buffers that
+clock it alone, which need no wiring and move no other register, until
+the worse corner is as near the mean as they allow (runs/r20).
 
 Each lane builds its own tree from its north pin. In both levels the SRAM
 clock pins are taken off the tree builder's macro tree and hung on the

@@ -524,6 +524,110 @@ foreach name $lane_names {
     $name [expr {$arrival - $target}] $residual $swaps]
 }
 
+# Top registers far from the mean clock arrival
+# The tree builder leaves a lone register far from the others on a chain of
+# buffers of its own. In run 21 the reset distribution registers in the lane
+# channels were clocked 22 to 24 ps before the top's mean at SS and up to
+# 30 ps before it at FF, where the lanes move the flat design's mean 5.6 ps
+# later, so that u_reset.lane3_rst_n came 35.5 ps early in flat timing
+# against the skew bound of 33.9 ps; their data paths keep over 200 ps of
+# setup and 45 ps of hold slack. On the final wires such a register, more
+# than 15 ps from the mean at either corner, takes slower or faster
+# threshold flavors of the buffers that clock it alone, which need no
+# wiring and move no other register.
+
+# Mean arrival of a pin's rising clock edge in one scene (ps)
+proc scene_clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene [sta::find_pin $pin]]
+  if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} { return "" }
+  return [expr {($early + $late) / 2}]
+}
+# Buffers that clock the given pin alone, nearest first
+proc exclusive_clock_chain {iterm} {
+  set chain {}
+  while {1} {
+    set loads 0
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isInputSignal]} { incr loads }
+    }
+    set driver [pin_driver $iterm]
+    if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+# Registers clocked from the port more than the bound from the mean
+# arrival in any scene, on buffers of their own, get the slower or faster
+# threshold flavor of those buffers, one at a time, each change the one that
+# brings the worst scene's error down the most, until it is within 2.5 ps
+# or no change helps. Returns the number of changes.
+proc trim_register_clocks {port bound} {
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set entries {}
+  foreach scene $scenes { set sum($scene) 0.0 }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    if {[clock_port_of $inst] != $port} { continue }
+    set pin [$inst getName]/CLK
+    set arrivals [lmap scene $scenes { scene_clock_arrival $pin $scene }]
+    if {"" in $arrivals} { continue }
+    lappend entries [list $inst $arrivals]
+    foreach scene $scenes arrival $arrivals { set sum($scene) [expr {$sum($scene) + $arrival}] }
+  }
+  foreach scene $scenes { set mean($scene) [expr {$sum($scene) / [llength $entries]}] }
+  set changes 0
+  set shared 0
+  foreach entry $entries {
+    lassign $entry inst arrivals
+    set pin [$inst getName]/CLK
+    set errors [lmap scene $scenes arrival $arrivals { expr {$arrival - $mean($scene)} }]
+    set worst [tcl::mathfunc::max {*}[lmap e $errors { expr {abs($e)} }]]
+    if {$worst <= $bound} { continue }
+    set before $errors
+    set chain [exclusive_clock_chain [$inst findITerm CLK]]
+    if {[llength $chain] == 0} {
+      incr shared
+      continue
+    }
+    set swaps 0
+    while {$worst > 2.5} {
+      set early [expr {[tcl::mathop::+ {*}$errors] < 0}]
+      set best {}
+      foreach driver $chain {
+        set cell [get_cells [$driver getName]]
+        set old [get_lib_cells -of_objects $cell]
+        set new [expr {$early ? [slower_flavor [get_name $old]] : [faster_flavor [get_name $old]]}]
+        if {$new eq ""} { continue }
+        set held [$driver isDoNotTouch]
+        if {$held} { $driver setDoNotTouch 0 }
+        replace_cell $cell $new
+        set trial [lmap scene $scenes { expr {[scene_clock_arrival $pin $scene] - $mean($scene)} }]
+        replace_cell $cell $old
+        if {$held} { $driver setDoNotTouch 1 }
+        set trial_worst [tcl::mathfunc::max {*}[lmap e $trial { expr {abs($e)} }]]
+        if {$trial_worst < $worst - 0.5 && ($best eq "" || $trial_worst < [lindex $best 2])} {
+          set best [list $driver $new $trial_worst $trial]
+        }
+      }
+      if {$best eq ""} { break }
+      lassign $best driver new worst errors
+      set held [$driver isDoNotTouch]
+      if {$held} { $driver setDoNotTouch 0 }
+      replace_cell [get_cells [$driver getName]] $new
+      if {$held} { $driver setDoNotTouch 1 }
+      incr swaps
+    }
+    incr changes $swaps
+    utl::info FLW 337 [format "%s clocked %s ps from the mean in %s, %s ps after %d flavor changes of the %d buffers that clock it alone." \
+      [$inst getName] [join [lmap e $before { format %+.1f $e }] /] [join $scenes /] \
+      [join [lmap e $errors { format %+.1f $e }] /] $swaps [llength $chain]]
+  }
+  utl::info FLW 338 "$shared registers more than $bound ps from the mean share their clock buffers with others and keep them."
+  return $changes
+}
+puts "Flavor changes on the clocks of lone top registers: [trim_register_clocks clk 15.0]"
+
 # Faster flavors on the key chains
 # Flat timing reads every key into the lanes 10 to 13 ps later than the
 # top's view of the lanes does (runs/r14). A key chain with less than 15 ps
