@@ -275,9 +275,12 @@ SIGNOFF_STEPS ?= gds-msl_lane views-msl_lane signoff-msl_lane gds-msl_top signof
 # the floorplans ([[rebuilt]]), so those are built first.
 .PHONY: $(addprefix signoff-,$(BLOCKS))
 $(addprefix signoff-,$(BLOCKS)): signoff-%: $(BUILD)/%/sources.toml
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 SIGNOFF_CORES ?= 8
+# --record writes the whole runs' figures into runs/signoff.csv, which the
+# record check of later runs holds them to.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:

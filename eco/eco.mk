@@ -261,5 +261,5 @@ eco-measure: $(ECO_INPUTS)
 # ----------------------------------------------------------------------------
 
 eco-signoff: $(ECO_LANE)/6_final.gds eco-views $(ECO_TOP)/6_final.gds $(BUILD)/msl_lane/sources.toml $(BUILD)/msl_top/sources.toml
-	signoff run signoff/msl_lane_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msl_lane_eco
-	signoff run signoff/msl_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/msl_top_eco
+	signoff run signoff/msl_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/msl_lane_eco
+	signoff run signoff/msl_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/msl_top_eco
