@@ -7,11 +7,11 @@ alone. The review worked concrete cases through it, recomputed its budgets
 and reported only faults that it could show. A second review of the port
 budgets added rows 13 and 14; row 15 comes from the project's own sign-off
 run of the top, rows 16 and 19 from its flat timing, rows 17 and 18 from its
-lane port budget measure and row 20 from its clock measure. Each fault, its
+lane port budget measure and rows 20 and 21 from its clock measure. Each fault, its
 fix in the Antigorite-MSL Design Plan and the test or run that covers it are
 given in the next table. Tests are runs of the testbench with the named
 ``+test`` argument. The status gives the result of the last run of each test
-or check on the layouts of runs 09 to 21, and names the row of
+or check on the layouts of runs 09 to 22, and names the row of
 ``signoff/pending`` where the case is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
@@ -197,4 +197,13 @@ or check on the layouts of runs 09 to 21, and names the row of
 |     | of 60 ps, with 164 ps of slew at the pin,    |              | its aim. Found by the project's clock    |                            |            |
 |     | and the top's count macro 58 ps late against |              | measure and a probe of the routed lane.  |                            |            |
 |     | +20 ps (run 20).                             |              |                                          |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 21  | Lone top registers clocked early. The tree   | Target       | On the extracted routes of the finish    | The clock measure (make    | passes     |
+|     | builder put the reset distribution registers | (clock skew) | stage, a top register more than 15 ps    | measure) of the top and    | (run 22,   |
+|     | in the lane channels on chains of buffers of |              | from the mean at SS or FF takes slower   | the flat design at SS and  | 23.5 ps    |
+|     | their own, 22 to 30 ps before the top's      |              | or faster threshold flavors of the       | FF                         | flat at    |
+|     | mean, and flat timing at FF, where the lanes |              | buffers that clock it alone (plan        |                            | FF)        |
+|     | move the mean 5.6 ps later, read             |              | section 11). Found by the project's      |                            |            |
+|     | u_reset.lane3_rst_n 35.5 ps early against    |              | clock measure.                           |                            |            |
+|     | 33.9 ps (run 21).                            |              |                                          |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -37,12 +37,12 @@ msl_top,core_area_um2,259597
 msl_top,die_area_um2,260928
 msl_top,excepted_endpoints,2072
 msl_top,exceptions,16
-msl_top,hold_slack_ns,0.002527
+msl_top,hold_slack_ns,0.002554
 msl_top,max_delays_ns,0.678
 msl_top,multicycles,3
 msl_top,period_ns,0.678
-msl_top,power_mw,1205.3
-msl_top,setup_slack_ns,0.014584
+msl_top,power_mw,1205.29
+msl_top,setup_slack_ns,0.01325
 msl_top,synth_cells,29667
 msl_top,timed_endpoints,54968
 msl_top,wire_length_um,869931
@@ -54,12 +54,12 @@ msl_top_eco,core_area_um2,259597
 msl_top_eco,die_area_um2,260928
 msl_top_eco,excepted_endpoints,2072
 msl_top_eco,exceptions,16
-msl_top_eco,hold_slack_ns,0.002526
+msl_top_eco,hold_slack_ns,0.002553
 msl_top_eco,max_delays_ns,0.678
 msl_top_eco,multicycles,3
 msl_top_eco,period_ns,0.678
-msl_top_eco,power_mw,1209.61
-msl_top_eco,setup_slack_ns,0.014584
+msl_top_eco,power_mw,1209.6
+msl_top_eco,setup_slack_ns,0.01325
 msl_top_eco,synth_cells,29667
 msl_top_eco,timed_endpoints,54968
 msl_top_eco,wire_length_um,869931
