@@ -137,8 +137,17 @@ The ir row was also tried again alone on the top of run 21 (``--only ir``,
 CI in a fresh clone at commit 917429c passed its 24 steps in 68 minutes
 with an empty HOME.
 
-What was not run
-================
+Weaknesses and what was not run
+===============================
+
+The top's hold margin at sign-off is thin: +2.6 ps at FF on ``key0_tag[4]``
+into lane 0, where the finish stage lets a key chain slower than 55 ps
+spend its fast-corner hold down to a 5 ps guard as the layout tool reads
+it. The tool thus reads that hold about 2.4 ps above sign-off. The finish
+stage reads each extraction once for both corners (``read_spef`` without
+``-corner``), which the tool notes for this platform tie to a 6 ps
+difference in fast-corner hold; whether that is the cause here was not
+tried, since any change to the top's flow needs both top whole runs again.
 
 No lane change was made, so the lane's whole run is the clean checkout's
 alone. The clean checkout's runs are the only whole runs of this layout.
