@@ -145,7 +145,8 @@ into lane 0, where the finish stage lets a key chain slower than 55 ps
 spend its fast-corner hold down to a 5 ps guard as the layout tool reads
 it. The tool thus reads that hold about 2.4 ps above sign-off. The finish
 stage reads each extraction once for both corners (``read_spef`` without
-``-corner``), which the tool notes for this platform tie to a 6 ps
+``-corner``), which the sign-off command's notes on closing (``signoff
+help closing``, section 'asap7, at 20,000 cells and more') tie to a 6 ps
 difference in fast-corner hold; whether that is the cause here was not
 tried, since any change to the top's flow needs both top whole runs again.
 
