@@ -143,12 +143,17 @@ Weaknesses and what was not run
 The top's hold margin at sign-off is thin: +2.6 ps at FF on ``key0_tag[4]``
 into lane 0, where the finish stage lets a key chain slower than 55 ps
 spend its fast-corner hold down to a 5 ps guard as the layout tool reads
-it. The tool thus reads that hold about 2.4 ps above sign-off. The finish
-stage reads each extraction once for both corners (``read_spef`` without
-``-corner``), which the sign-off command's notes on closing (``signoff
-help closing``, section 'asap7, at 20,000 cells and more') tie to a 6 ps
-difference in fast-corner hold; whether that is the cause here was not
-tried, since any change to the top's flow needs both top whole runs again.
+it. The sign-off command's notes on closing (``signoff help closing``,
+section 'asap7, at 20,000 cells and more') tie a 6 ps difference in
+fast-corner hold to reading the SPEF once for several corners, as the
+finish stage does. A probe of the final top tried it: with SS and FF
+loaded, ``key0_tag[4]`` reads -1.0 ps of hold at FF whether the SPEF is
+read once or once per corner (``read_spef -corner``), and +3.8 ps with FF
+alone loaded, against sign-off's +2.6 ps. The SPEF read is thus not the
+cause; the session's corners are, through the register arrival that the
+port budgets count from (``at_mean_arrival``), as run 20 found. The flow's
+port hold figures are therefore not sign-off's, within a few ps either
+way, and the margin is left as it is.
 
 No lane change was made, so the lane's whole run is the clean checkout's
 alone. The clean checkout's runs are the only whole runs of this layout.
