@@ -135,7 +135,9 @@ The ir row was also tried again alone on the top of run 21 (``--only ir``,
 19 minutes) before the change: 5.8174% and 7.9583%, the same figures.
 
 CI in a fresh clone at commit 917429c passed its 24 steps in 68 minutes
-with an empty HOME.
+with an empty HOME, and at commit 1895926 (a README line later) in 66
+minutes; its final databases of both levels equal the clean checkout's
+byte for byte (SHA-256).
 
 Weaknesses and what was not run
 ===============================
