@@ -3,16 +3,17 @@ Antigorite-MSL Design Review
 ============================
 
 The plan was reviewed before design work from the specification and the plan
-alone. The review worked concrete cases through it, recomputed its budgets
-and reported only faults that it could show. A second review of the port
-budgets added rows 13 and 14; row 15 comes from the project's own sign-off
-run of the top, rows 16 and 19 from its flat timing, rows 17 and 18 from its
-lane port budget measure and rows 20 and 21 from its clock measure. Each fault, its
-fix in the Antigorite-MSL Design Plan and the test or run that covers it are
-given in the next table. Tests are runs of the testbench with the named
-``+test`` argument. The status gives the result of the last run of each test
-or check on the layouts of runs 09 to 22, and names the row of
-``signoff/pending`` where the case is still open.
+alone. The review worked concrete cases through it, recomputed its budgets and
+reported only faults that it could show. A second review of the port budgets
+added rows 13 and 14; row 15 comes from the project's own sign-off run of the
+top, rows 16 and 19 from its flat timing, rows 17 and 18 from its lane port
+budget measure, rows 20 and 21 from its clock measure and row 22 from the
+sign-off command's closing notes. Each fault, its fix in the Antigorite-MSL
+Design Plan and the test or run that covers it are given in the next table.
+Tests are runs of the testbench with the named ``+test`` argument. The status
+gives the result of the last run of each test or check on the layouts of runs
+09 to 22, and names the row of ``signoff/pending`` where the case is still
+open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | No. | Failing case                                 | Severity     | Fix                                      | Covered by                 | Status     |
@@ -206,4 +207,14 @@ or check on the layouts of runs 09 to 22, and names the row of
 |     | move the mean 5.6 ps later, read             |              | section 11). Found by the project's      |                            |            |
 |     | u_reset.lane3_rst_n 35.5 ps early against    |              | clock measure.                           |                            |            |
 |     | 33.9 ps (run 21).                            |              |                                          |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 22  | Lane fast view with slow delays. With        | Target (hold | Each corner's view is written in a       | The lane views check (make | passes     |
+|     | several corners loaded in one session, the   | at the top)  | session of its own (integration notes,   | check-views-msl_lane, in   | (run 22    |
+|     | lane's FF timing view would take the slow    |              | section 7). A check of the three views   | CI and make measure)       | views, FF  |
+|     | corner's clock-to-output (for res_valid 398  |              | holds every lane output's fastest FF     |                            | at most    |
+|     | ps in run 22's SS view against 236 ps in its |              | clock-to-output below 0.8 of its SS one, |                            | 0.594 of   |
+|     | FF view), and the top's hold repair and      |              | with TT between; it refuses a fast view  |                            | SS)        |
+|     | sign-off would then read every path out of a |              | that equals the slow one (make measure-  |                            |            |
+|     | lane far easier than it is, hiding hold      |              | refuses). Found from the sign-off        |                            |            |
+|     | misses at the top.                           |              | command's closing notes.                 |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -180,8 +180,12 @@ are listed in the next table. The timing views are written one corner per
 session, from constraints without the driving cell, so that the clock
 port's driver is not counted into every arc. With several corners loaded
 in one session the fast view would take the slow corner's delays and hide
-hold misses at the chip; in the lane's views of run 21 the clock-to-output
-of ``res_valid`` reads 407 ps at SS, 301 ps at TT and 240 ps at FF.
+hold misses at the chip; in the lane's views of run 22 the clock-to-output
+of ``res_valid`` reads 398 ps at SS, 295 ps at TT and 236 ps at FF.
+``make check-views-msl_lane`` (in CI and in ``make measure``) holds every
+lane output's fastest clock-to-output in the FF view below 0.8 of the SS
+view's, with the TT view's between them; in run 22's views the largest share
+is 0.594 (``res_tag[6]``).
 
 ============  ======================================================================
 View          Content

@@ -142,6 +142,8 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	  TARGET_LEFS='$($(level)_LEFS)' $($(level)_UTILIZATION)) || status=1; ) \
 	$(call target_run,$(TARGETS_DIR)/channels.log,TARGET_SCOPE=channels \
 	  TARGET_DEF=$(BUILD)/msl_top/$(TOP_STAGE).def TARGET_LEFS='$(msl_top_LEFS)') || status=1; \
+	$(call target_run,$(TARGETS_DIR)/views.log,TARGET_SCOPE=views \
+	  $(foreach corner,SS TT FF,TARGET_VIEW_$(corner)=$(BUILD)/msl_lane/views/msl_lane_$(corner).lib)) || status=1; \
 	for mode in $(MEASURE_MODES); do for corner in $(MEASURE_CORNERS); do \
 	  common="TARGET_MODE=$$mode TARGET_CORNER=$$corner TARGET_LANE_NETLIST=$(MEASURE_DIR)/msl_lane/netlist.v \
 	    TARGET_TOP_NETLIST=$(MEASURE_DIR)/msl_top/netlist.v TARGET_LANE_SPEF=$(lane_spef) TARGET_TOP_SPEF=$(top_spef)"; \
@@ -155,6 +157,20 @@ measure: $(MEASURE_DIR)/msl_lane/inputs.txt $(MEASURE_DIR)/msl_top/inputs.txt
 	  TARGET_SCOPE=$(scope) $$common $(call target_settings_$(scope),func)) || status=1; ) \
 	if [ $$status != 0 ]; then echo "FAIL measure (logs in $(TARGETS_DIR))"; exit 1; fi; \
 	echo "PASS measure"
+
+# ----------------------------------------------------------------------------
+# Lane views by corner
+# ----------------------------------------------------------------------------
+
+# Each corner's view comes from a session of its own; a fast view that holds
+# the slow corner's clock-to-output would hide hold misses at the top.
+LANE_VIEW_FILES := $(foreach corner,SS TT FF,$(BUILD)/msl_lane/views/msl_lane_$(corner).lib)
+
+.PHONY: check-views-msl_lane
+check-views-msl_lane: $(LANE_VIEW_FILES)
+	@mkdir -p $(TARGETS_DIR)
+	@$(call target_run,$(TARGETS_DIR)/views.log,TARGET_SCOPE=views \
+	  $(foreach corner,SS TT FF,TARGET_VIEW_$(corner)=$(BUILD)/msl_lane/views/msl_lane_$(corner).lib))
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -187,6 +203,8 @@ measure-refuses:
 	  TARGET_DEF=$(CASES)/measure_floorplan.def TARGET_SYNTH=$(CASES)/measure_lane.v TARGET_UTILIZATION_PCT=63)
 	@$(call refuses,channels,^FAIL channel_u_lane1_u_lane2:,TARGET_SCOPE=channels \
 	  TARGET_DEF=$(CASES)/measure_channels.def TARGET_LEFS=$(CASES)/measure_lane.lef)
+	@$(call refuses,views,^FAIL views_lane: .*out of order,TARGET_SCOPE=views \
+	  $(foreach corner,SS TT FF,TARGET_VIEW_$(corner)=$(CASES)/measure_view.lib))
 	@$(call refuses,clocks,^FAIL clock_clk_lane_SS:,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \
 	  TARGET_SDC=$(CASES)/measure_clocks.sdc)
 	@$(call refuses,sram_aim,^FAIL clock_clk_lane_SS: .*u_macro/clk,TARGET_SCOPE=lane TARGET_CHECKS=clocks $(case_lane) \

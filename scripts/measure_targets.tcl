@@ -251,6 +251,103 @@ proc measure_utilization {} {
 }
 
 # -----------------------------------------------------------------------------
+# Lane timing views by corner
+# -----------------------------------------------------------------------------
+
+# Fastest clock-to-output of each output pin of a Liberty view: the smallest
+# entry of the cell_rise and cell_fall tables of its rising_edge arcs. Groups
+# are found by matching braces; unbalanced braces or a table that holds no
+# number fail the check.
+proc view_clock_to_output {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set stack {}
+  set match [dict create]
+  foreach position [regexp -all -indices -inline {[{}]} $text] {
+    set at [lindex $position 0]
+    if {[string index $text $at] eq "\{"} {
+      lappend stack $at
+    } else {
+      if {[llength $stack] == 0} { puts "FAIL $::scope: unbalanced braces in $file"; exit 1 }
+      dict set match [lindex $stack end] $at
+      set stack [lrange $stack 0 end-1]
+    }
+  }
+  if {[llength $stack]} { puts "FAIL $::scope: unbalanced braces in $file"; exit 1 }
+  set fastest {}
+  foreach {whole name} [regexp -all -indices -inline {\mpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{} $text] {
+    set open [lindex $whole 1]
+    set pin [string range $text {*}$name]
+    set body [string range $text $open [dict get $match $open]]
+    if {![regexp {\mdirection\s*:\s*output\s*;} $body]} { continue }
+    foreach start [regexp -all -indices -inline {\mtiming\s*\(\s*\)\s*\{} $body] {
+      set from [expr {$open + [lindex $start 1]}]
+      set arc [string range $text $from [dict get $match $from]]
+      if {![regexp {timing_type\s*:\s*rising_edge\s*;} $arc]} { continue }
+      foreach {table values} [regexp -all -inline {cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\(([^;]*)\)\s*;} $arc] {
+        set numbers [regexp -all -inline {[-+]?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $values]
+        if {[llength $numbers] == 0} {
+          puts "FAIL $::scope: a clock-to-output table of $pin in $file holds no number"
+          exit 1
+        }
+        set low [tcl::mathfunc::min {*}$numbers]
+        if {![dict exists $fastest $pin] || $low < [dict get $fastest $pin]} { dict set fastest $pin $low }
+      }
+    }
+  }
+  return $fastest
+}
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow corner's clock-to-output and
+# hides hold misses at the top. ASAP7's fast cells take about 0.6 of the
+# slow ones' delay, so every output's fastest clock-to-output in the FF view
+# must lie below 0.8 of the SS view's, and the TT view's between the two.
+proc measure_views {} {
+  set views {}
+  foreach corner {SS TT FF} {
+    set file [input_file TARGET_VIEW_$corner]
+    set arcs [view_clock_to_output $file]
+    if {[dict size $arcs] == 0} {
+      puts "FAIL $::scope: no clock-to-output arc in $file"
+      exit 1
+    }
+    dict set views $corner $arcs
+  }
+  set ratio 0.8
+  set bad {}
+  set worst 0.0
+  dict for {pin slow} [dict get $views SS] {
+    foreach corner {TT FF} {
+      if {![dict exists $views $corner $pin]} {
+        lappend bad "$pin has no arc in the $corner view"
+        continue
+      }
+    }
+    if {![dict exists $views TT $pin] || ![dict exists $views FF $pin]} { continue }
+    set typical [dict get $views TT $pin]
+    set fast [dict get $views FF $pin]
+    set share [expr {$fast / $slow}]
+    if {$share > $worst} { set worst $share; set worst_pin $pin }
+    if {$share >= $ratio || $typical <= $fast || $typical >= $slow} {
+      lappend bad [format "%s SS %.1f TT %.1f FF %.1f ps" $pin $slow $typical $fast]
+    }
+  }
+  foreach corner {TT FF} {
+    foreach pin [dict keys [dict get $views $corner]] {
+      if {![dict exists $views SS $pin]} { lappend bad "$pin has no arc in the SS view" }
+    }
+  }
+  figure views_lane_outputs [dict size [dict get $views SS]]
+  figure views_lane_FF_to_SS_max [format %.3f $worst]
+  set detail [format "%d outputs, FF clock-to-output at most %.3f of SS (%s), at most %.1f allowed" \
+    [dict size [dict get $views SS]] $worst $worst_pin $ratio]
+  if {[llength $bad]} { append detail ", out of order: [lrange $bad 0 9]" }
+  verdict views_lane [expr {[llength $bad] == 0}] $detail
+}
+
+# -----------------------------------------------------------------------------
 # Channels between the lanes
 # -----------------------------------------------------------------------------
 
@@ -660,6 +757,7 @@ switch $scope {
   cells       { measure_cells }
   utilization { measure_utilization }
   channels    { measure_channels }
+  views       { measure_views }
   lane - top - flat {
     set mode   [setting TARGET_MODE func]
     set corner [setting TARGET_CORNER SS]
