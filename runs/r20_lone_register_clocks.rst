@@ -159,3 +159,40 @@ way, and the margin is left as it is.
 
 No lane change was made, so the lane's whole run is the clean checkout's
 alone. The clean checkout's runs are the only whole runs of this layout.
+
+Later checks on the same layouts
+================================
+
+The sign-off command's notes on closing were corrected after this run: a
+partition's timing view for each corner is to be written in a session of
+its own, since with several corners loaded the fast view gets the slow
+delays. The lane's views already are (``flow/flow.mk``); in this run's views
+``res_valid`` leaves the clock after 398 ps at SS, 295 ps at TT and 236 ps
+at FF. A check of the three views now holds every lane output's fastest FF
+clock-to-output below 0.8 of its SS one, with TT between
+(``make check-views-msl_lane``, in CI and in ``make measure``): it passes
+with 38 outputs and a largest share of 0.594 (``res_tag[6]``), and it
+refuses ``tests/cases/measure_view.lib`` given as every corner's view
+(``make measure-refuses``, now in CI).
+
+The ir rows were tried again alone (``--only ir``, 4 threads, 20 minutes
+each) on signoff 1.6d:
+
+=========================================  ==========  ==========
+Run                                        VDD         VSS
+=========================================  ==========  ==========
+msl_top, working build                     5.8174%     7.9583%
+msl_top_eco, clean checkout                5.8414%     7.9913%
+msl_top_eco, working build                 1.0707%     1.04%
+=========================================  ==========  ==========
+
+The last figure does not count. In the working build the lane ECO's GDS was
+streamed again after its whole run, and the new stream differs from the
+one that the run's report names only in the date in its header. The command
+then took no power for the hardened lanes (its script gives each of
+``u_lane0`` to ``u_lane3`` 0.0 W, where the clean checkout's gives 0.2615 W
+each), wrote no note about it, and passed. The rows ``msl_top:ir`` and
+``msl_top_eco:ir`` stay open. The top's configuration names the lane's
+power (``macro_mw.msl_lane``) and is not affected; the ECO top's takes it
+from the lane ECO's report, so ``make eco-signoff`` runs the lane ECO's
+whole sign-off before the top's, on the same streams.
