@@ -15,7 +15,10 @@ BLOCKS       := msl_lane msl_top
 # Size parameter; empty keeps the RTL default
 S            ?=
 
+# The project's own scripts read the platform from the environment, so the
+# flow's home is exported to every recipe.
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR ?= /opt/signoff
