@@ -244,7 +244,7 @@ CI_STEPS ?= model-test lint bench-checks synth \
             ci-bench-msl_lane ci-bench-msl_top early-msl_lane early-msl_top \
             place-msl_lane early-placed-msl_lane check-floorplan-msl_lane check-floorplan-refuses \
             scan-msl_lane scan-refuses measure-refuses \
-            gds-msl_lane views-msl_lane check-views-msl_lane layout-checks-msl_lane equiv-final-msl_lane \
+            gds-msl_lane gds-dates-refuses views-msl_lane check-views-msl_lane layout-checks-msl_lane equiv-final-msl_lane \
             place-msl_top early-placed-msl_top check-floorplan-msl_top \
             gds-msl_top layout-checks-msl_top equiv-final-msl_top
 

@@ -88,15 +88,18 @@ $(ECO_LANE)/6_final.def $(ECO_LANE)/6_final.v $(ECO_LANE)/frozen.toml: $(ECO_LAN
 eco-frozen: $(ECO_LANE)/frozen.toml
 	cp $< signoff/msl_lane_eco.frozen.toml
 
-# GDS of the ECO lane, merged as the frozen one is
+# GDS of the ECO lane, merged and dated as the frozen one is
 $(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb
 	@echo "GDS of the ECO lane"
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_LEFS) $(msl_lane_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO_LANE)/6_final.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=msl_lane -rd in_def=$(ECO_LANE)/6_final.def \
 	  -rd in_files='$(FLOW_GDS)' -rd seal_file='' -rd layer_map='' \
-	  -rd tech_file=$(ECO_LANE)/6_final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd tech_file=$(ECO_LANE)/6_final.lyt -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(ECO_LANE)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_LANE)/logs/6_final_gds.log; exit 1; }
+	@python3 scripts/gds_dates.py $(@:.gds=.stream.gds) $@ >> $(ECO_LANE)/logs/6_final_gds.log 2>&1 \
+	  || { tail -3 $(ECO_LANE)/logs/6_final_gds.log; exit 1; }
+	@rm -f $(@:.gds=.stream.gds)
 
 # ----------------------------------------------------------------------------
 # Lane views
@@ -149,8 +152,11 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_LANE)/6_final.gds
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(ECO_TOP)/6_final.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=msl_top -rd in_def=$(ECO_TOP)/6_final.def \
 	  -rd in_files='$(FLOW_GDS) $(abspath $(ECO_LANE)/6_final.gds)' -rd seal_file='' -rd layer_map='' \
-	  -rd tech_file=$(ECO_TOP)/6_final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd tech_file=$(ECO_TOP)/6_final.lyt -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(ECO_TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
+	@python3 scripts/gds_dates.py $(@:.gds=.stream.gds) $@ >> $(ECO_TOP)/logs/6_final_gds.log 2>&1 \
+	  || { tail -3 $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
+	@rm -f $(@:.gds=.stream.gds)
 
 # ----------------------------------------------------------------------------
 # Scan shift through the ECO's chains

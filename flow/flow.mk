@@ -96,15 +96,35 @@ $(addprefix gds-,$(BLOCKS)): gds-%: $(BUILD)/%/6_final.gds
 
 # The DEF is merged with the cells' GDS by KLayout. Its technology file names
 # the LEFs relative to the DEF's folder, so a run-time copy names them in full.
-# The platform's SRAMs have no GDS and stay empty.
+# The platform's SRAMs have no GDS and stay empty. The merge writes the time
+# of the run into the stream, so its dates are zeroed: a layout then has one
+# stream, whichever run wrote it.
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	@echo "GDS of $*"
 	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_LEFS) $($*_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BUILD)/$*/6_final.lyt
 	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/6_final.def \
 	  -rd in_files='$(FLOW_GDS) $($*_GDS)' -rd seal_file='' -rd layer_map='' \
-	  -rd tech_file=$(BUILD)/$*/6_final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py \
+	  -rd tech_file=$(BUILD)/$*/6_final.lyt -rd out_file=$(@:.gds=.stream.gds) -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(BUILD)/$*/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/6_final_gds.log; exit 1; }
+	@python3 scripts/gds_dates.py $(@:.gds=.stream.gds) $@ >> $(BUILD)/$*/logs/6_final_gds.log 2>&1 \
+	  || { tail -3 $(BUILD)/$*/logs/6_final_gds.log; exit 1; }
+	@rm -f $(@:.gds=.stream.gds)
+
+# The date walk must refuse a stream that ends inside a record.
+.PHONY: gds-dates-refuses
+gds-dates-refuses:
+	@mkdir -p $(BUILD)/refuses
+	@rm -f $(BUILD)/refuses/truncated_out.gds
+	@printf '\000\006\000\002\002\130\000\034\001\002' > $(BUILD)/refuses/truncated.gds
+	@for i in 1 2 3 4 5 6 7 8 9 10 11 12; do printf '\000\000' >> $(BUILD)/refuses/truncated.gds; done
+	@printf '\000\020\020\003\000\000' >> $(BUILD)/refuses/truncated.gds
+	@if python3 scripts/gds_dates.py $(BUILD)/refuses/truncated.gds $(BUILD)/refuses/truncated_out.gds \
+	    > $(BUILD)/refuses/gds_dates.log 2>&1; then echo "gds dates passed a truncated stream"; exit 1; fi
+	@grep -q 'runs past the end' $(BUILD)/refuses/gds_dates.log \
+	  || { cat $(BUILD)/refuses/gds_dates.log; echo "gds dates refused the truncated stream for another reason"; exit 1; }
+	@! test -e $(BUILD)/refuses/truncated_out.gds || { echo "gds dates wrote a refused stream"; exit 1; }
+	@echo "gds dates refused the truncated stream:"; cat $(BUILD)/refuses/gds_dates.log
 
 $(BUILD)/msl_top/6_final.gds: $(BUILD)/msl_lane/6_final.gds
 
