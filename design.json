@@ -67,7 +67,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 39,
+    "seconds": 41,
     "plusargs": [
       "+test=workload",
       "+test=cases +case=basic,zero_address,duplicates,ids_zero",
@@ -75,7 +75,8 @@
       "+test=cases +case=stash_fill,paths",
       "+test=directed",
       "+test=resets",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=cut_fetch"
     ]
   },
   "spec": "doc/plan.rst",

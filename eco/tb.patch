@@ -92,8 +92,8 @@ diff -ruN a/tb/msl_fault_pkg.sv b/tb/msl_fault_pkg.sv
 +
 +endpackage
 diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
---- a/tb/msl_tb.sv	2026-12-24 22:02:07.528916041 +0000
-+++ b/tb/msl_tb.sv	2026-12-24 22:09:14.095952920 +0000
+--- a/tb/msl_tb.sv
++++ b/tb/msl_tb.sv
 @@ -800,7 +800,43 @@
    longint latency_min     = 1000;
    longint latency_max     = -1;
@@ -172,7 +172,7 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
        fail($sformatf("%s: expected hit %b index %04h status %02b", seen, hit, index,
                       {!grp_found, !src_found}));
      end
-@@ -2270,6 +2315,96 @@
+@@ -2397,6 +2442,96 @@
      drain();
    endtask
  
@@ -269,10 +269,10 @@ diff -ruN a/tb/msl_tb.sv b/tb/msl_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -2287,6 +2422,7 @@
-       "directed": test_directed();
+@@ -2415,6 +2550,7 @@
        "resets":   test_resets();
        "xcheck":   test_xcheck();
+       "cut_fetch": test_cut_fetch();
 +      "parity":   test_parity();
        default:    fail({"unknown test ", test_name});
      endcase

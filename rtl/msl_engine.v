@@ -27,6 +27,7 @@ module msl_engine #(
   input  wire [2:0]   window_space,
   input  wire [11:0]  window_entry,
   output wire         window_done,
+  output wire         window_busy,
   output reg  [127:0] window_data,
   output wire         wr_fold_en,
   output wire         wr_fold_table,
@@ -266,6 +267,7 @@ module msl_engine #(
     .window_space        (window_space),
     .window_entry        (window_entry),
     .window_done         (window_done),
+    .window_busy         (window_busy),
     .window_zero         (window_zero)
   );
 

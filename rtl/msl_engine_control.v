@@ -110,6 +110,7 @@ module msl_engine_control #(
   input  wire [2:0]  window_space,
   input  wire [11:0] window_entry,
   output reg         window_done,
+  output wire        window_busy,
   output reg         window_zero
 );
 
@@ -324,6 +325,9 @@ module msl_engine_control #(
                            (window_count & ~window_entry[11]) |
                            (((window_space == 3'd4) | (window_space == 3'd5)) & (window_entry < S)) |
                            ((window_space == 3'd6) & (window_entry < 2 * S));
+
+  // A fetch is in flight from its start to window_done.
+  assign window_busy = window_active;
 
   assign window_start = window_request & ~window_active & ~window_done & ready &
                         (((state == IDLE) & ~command_start) | (state == HOLD));

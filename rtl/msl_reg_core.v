@@ -16,6 +16,7 @@ module msl_reg_core (
   output reg         answer_sequence,
   output reg         core_alive,
   output reg  [31:0] answer_data,
+  output wire        abandon,
   output reg         access,
   output reg         access_write,
   output reg  [11:0] access_address,
@@ -53,6 +54,11 @@ module msl_reg_core (
   // Handshake state is cleared only while the request is low: a request that
   // falls before its access is done is finished without an answer.
   assign start = (state == IDLE) & request_sync & request_held;
+
+  // The register file withdraws a window fetch that the engine has not
+  // started while its request is abandoned, so the handshake is free for the
+  // next request within a few cycles.
+  assign abandon = (state == ABANDON);
 
   always @(posedge clk) begin
     if (reset) begin

@@ -9,6 +9,7 @@ module msl_reg_file #(
   input  wire         clk,
   input  wire         reset,
   input  wire         scan_en,
+  input  wire         abandon,
   input  wire         access,
   input  wire         access_write,
   input  wire [11:0]  access_address,
@@ -31,6 +32,7 @@ module msl_reg_file #(
   input  wire [10:0]  result_source,
   input  wire [10:0]  result_group,
   input  wire [12:0]  result_location,
+  input  wire         window_busy,
   input  wire         window_done,
   input  wire [127:0] window_data
 );
@@ -55,6 +57,8 @@ module msl_reg_file #(
 
   reg  [127:0] window_word;
   reg          refused;
+  reg          window_cut;
+  wire         window_drop;
   reg  [31:0]  read_value;
   reg  [31:0]  read_value_q;
   reg  [READS-1:0]    read_select;
@@ -136,6 +140,12 @@ module msl_reg_file #(
   end
 
   // Command, status and window control
+  // A fetch whose request the core abandons is withdrawn: the request falls
+  // at once, and one cycle later, when the engine can no longer start it,
+  // a fetch that the engine has not started is dropped and the access is
+  // done. A fetch that the engine has started ends with window_done as usual.
+  assign window_drop = window_cut & ~window_busy & ~window_done;
+
   always @(posedge clk) begin
     if (reset) begin
       access_done    <= 1'b0;
@@ -143,11 +153,13 @@ module msl_reg_file #(
       command_opcode <= 2'd0;
       refused        <= 1'b0;
       window_request <= 1'b0;
+      window_cut     <= 1'b0;
       window_space   <= 3'd0;
       window_entry   <= 12'd0;
     end else begin
       command_start <= 1'b0;
-      access_done   <= read_access | (write_access & (access_address != ADDR_WIN_INDEX)) | window_done;
+      access_done   <= read_access | (write_access & (access_address != ADDR_WIN_INDEX)) | window_done |
+                       window_drop;
       if (write_access & (access_address == ADDR_COMMAND)) begin
         if (engine_busy) begin
           refused <= 1'b1;
@@ -164,8 +176,13 @@ module msl_reg_file #(
         window_space   <= access_data[18:16];
         window_entry   <= access_data[11:0];
       end
-      if (window_done) begin
+      if (abandon & window_request) begin
         window_request <= 1'b0;
+        window_cut     <= 1'b1;
+      end
+      if (window_done | window_drop) begin
+        window_request <= 1'b0;
+        window_cut     <= 1'b0;
       end
     end
   end

@@ -101,6 +101,8 @@ module msl_top #(
   wire [2:0]   window_space;
   wire [11:0]  window_entry;
   wire         window_done;
+  wire         window_busy;
+  wire         access_abandon;
   wire [127:0] window_data;
 
   wire         wr_fold_en;
@@ -160,6 +162,7 @@ module msl_top #(
     .answer_sequence  (answer_sequence),
     .core_alive       (core_alive),
     .answer_data      (answer_data),
+    .abandon          (access_abandon),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -174,6 +177,7 @@ module msl_top #(
     .clk              (clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
+    .abandon          (access_abandon),
     .access           (access),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -196,6 +200,7 @@ module msl_top #(
     .result_source    (result_source),
     .result_group     (result_group),
     .result_location  (result_location),
+    .window_busy      (window_busy),
     .window_done      (window_done),
     .window_data      (window_data)
   );
@@ -225,6 +230,7 @@ module msl_top #(
     .window_space    (window_space),
     .window_entry    (window_entry),
     .window_done     (window_done),
+    .window_busy     (window_busy),
     .window_data     (window_data),
     .wr_fold_en      (wr_fold_en),
     .wr_fold_table   (wr_fold_table),

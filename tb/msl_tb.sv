@@ -2246,6 +2246,133 @@ module msl_tb;
   endtask
 
 
+  // A WIN_INDEX write cut by reg_rst_n while its fetch waits for the engine,
+  // then a read of ARG_FLAGS raised in the first reg_clk cycle after the
+  // reset and held: the read is launched at edge F + 2 and acknowledged after
+  // edge F + 5 or F + 6 (section 3.2 with A = F + 2, section 6.2), whatever the
+  // engine does with the cut fetch. The engine must still be at the work that
+  // held the fetch back when the read is answered, or the case was not met.
+  task automatic cut_fetch(input string origin, input logic [31:0] win_index, input logic [31:0] flags,
+                           input bit planning);
+    logic [31:0] data;
+    longint      ack_edge;
+    int          waited;
+    @(negedge reg_clk);
+    #0.5;
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      #0.5;
+    end
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = ADDR_WIN_INDEX;
+    reg_wdata = win_index;
+    repeat (10) @(posedge reg_clk);
+    #1.0;
+    if (reg_ack !== 1'b0)
+      fail({origin, ": the WIN_INDEX write was acknowledged before the cut, so its fetch did not wait"});
+    reg_reset_pulse();
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = ADDR_ARG_FLAGS;
+    reg_wdata = random32();
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      #0.5;
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 10 * ACK_TIMEOUT);
+    ack_edge = reg_edge;
+    data     = reg_rdata;
+    reg_req  = 1'b0;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: no reg_ack for the read of ARG_FLAGS %0d reg_clk cycles after reg_rst_n", origin, waited));
+      return;
+    end
+    note($sformatf("%s: the read after reg_rst_n is acknowledged after edge F + %0d", origin, ack_edge - reg_reset_f));
+    if (ack_edge < reg_reset_f + 5 || ack_edge > reg_reset_f + 6)
+      fail($sformatf("%s: the read after reg_rst_n is acknowledged after edge F + %0d, not F + 5 or F + 6", origin,
+                     ack_edge - reg_reset_f));
+    if (data != flags)
+      fail($sformatf("%s: the read after reg_rst_n returns ARG_FLAGS %08h, written %08h", origin, data, flags));
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      #0.5;
+    end
+    accesses++;
+    read_status(data);
+    if (planning && !data[0])
+      fail($sformatf("%s: STATUS %08h, the command ended before the read was answered", origin, data));
+    if (!planning && data[1])
+      fail($sformatf("%s: STATUS %08h, the clearing ended before the read was answered", origin, data));
+  endtask
+
+  // WIN_INDEX and WIN_DATA after a cut fetch that the engine had not started
+  task automatic check_cut_window(input string origin, input logic [31:0] win_index, input logic [127:0] kept);
+    logic [31:0] data;
+    reg_read(ADDR_WIN_INDEX, data);
+    if (data != win_index)
+      fail($sformatf("%s: WIN_INDEX reads %08h after the cut write of %08h", origin, data, win_index));
+    for (int i = 0; i < 4; i++) begin
+      reg_read(ADDR_WIN_DATA0 + 12'(i), data);
+      if (data != kept[32 * i +: 32])
+        fail($sformatf("%s: WIN_DATA%0d reads %08h, before the cut %08h", origin, i, data, kept[32 * i +: 32]));
+    end
+  endtask
+
+  // A cut fetch frees the register port: once while the top clears its tables
+  // after rst_n, once while the engine plans an insert whose cuckoo search
+  // fails after visiting every entry within four moves
+  task automatic test_cut_fetch();
+    logic [31:0]  data;
+    logic [127:0] kept;
+    logic [127:0] data128;
+    int           full;
+    int           predicted;
+    key_t         key;
+    load_case("cuckoo_fill");
+    pool_from_records();
+    full = -1;
+    for (int i = 0; i < record_count && full < 0; i++)
+      if (record_kind(records[i]) == KIND_INSERT && record_expect(records[i]) == CODE_CUCKOO)
+        full = i;
+    if (full < 0) begin
+      fail("cut fetch: cuckoo_fill holds no insert that ends with cuckoo table full");
+      return;
+    end
+    reset_both();
+
+    // During the clearing after rst_n
+    write_argument(ADDR_ARG_FLAGS, 32'h9A5);
+    cut_fetch("cut fetch during the clearing", 32'h000101AD, 32'h9A5, 1'b0);
+    check_cut_window("cut fetch during the clearing", 32'h000101AD, 128'h0);
+    wait_ready();
+    window_read(SPACE_GRP_FOLD, 12'h1AD, 4, kept);
+    if (kept != 128'h0)
+      fail($sformatf("cut fetch: group fold entry 1AD reads %032h after the clearing", kept));
+
+    // During the planning of a failing insert
+    for (int i = 0; i < full; i++)
+      replay_record("cuckoo_fill", i);
+    window_read(SPACE_CUCKOO_STASH, 0, 4, kept);
+    key = record_key(records[full]);
+    start_insert(key, record_index(records[full]), predicted);
+    if (predicted != CODE_CUCKOO)
+      fail($sformatf("cut fetch: the bench predicts code %0d for the failing insert", predicted));
+    write_argument(ADDR_ARG_FLAGS, 32'h3C6);
+    cut_fetch("cut fetch during a planning", 32'h000101AD, 32'h3C6, 1'b1);
+    check_cut_window("cut fetch during a planning", 32'h000101AD, kept);
+    wait_idle(data);
+    reg_read(ADDR_RESULT, data);
+    if (data[3:0] != CODE_CUCKOO)
+      fail($sformatf("cut fetch: the failing insert ends with RESULT %08h, expected code %0d", data, CODE_CUCKOO));
+    close_pending(OP_INSERT, key, record_index(records[full]), 12'h0, data[3:0], data[14:4], data[25:15], '0);
+    window_read(SPACE_CUCKOO_STASH, 0, 4, data128);
+    if (data128 != kept)
+      fail($sformatf("cut fetch: cuckoo stash entry 0 reads %032h after the failing insert, before it %032h",
+                     data128, kept));
+  endtask
+
   // Control outputs stay known from reset on in a four-state simulator
   task automatic test_xcheck();
     outcome_t    outcome;
@@ -2287,6 +2414,7 @@ module msl_tb;
       "directed": test_directed();
       "resets":   test_resets();
       "xcheck":   test_xcheck();
+      "cut_fetch": test_cut_fetch();
       default:    fail({"unknown test ", test_name});
     endcase
     note($sformatf("%0d register accesses, %0d commands, %0d cycles", accesses, commands, cycle));
