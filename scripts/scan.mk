@@ -5,7 +5,6 @@
 
 PYTHON       ?= python3
 SCAN_DIR     := $(BUILD)/scan
-SCAN_STAGE   ?= 3_place
 SCAN_SEED    ?= 1
 SCAN_KIT     := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_MACROS  := $(PLATFORM_DIR)/verilog
@@ -20,16 +19,17 @@ scan_run = \
     --simulate '$(call sim_netlist_command,{files},{top},$(SCAN_SEED))' $(3)
 
 # ----------------------------------------------------------------------------
-# Netlists of the stitched stage
+# Final netlists
 # ----------------------------------------------------------------------------
 
+# The shift runs on the netlist that each level hands off, which the finish
+# stage writes beside its database: hold repair at the clock tree and routing
+# stages, and the top's removal of surplus hold buffers at its finish, change
+# scan paths after the chains are stitched.
 define scan_netlist_rules
-$(SCAN_DIR)/$(1)/$(1).v: private THREADS := 2
-$(SCAN_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/$(SCAN_STAGE).odb
+$(SCAN_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb
 	@mkdir -p $$(@D)
-	@printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ > $$(@D)/write_netlist.tcl
-	@$$(call pnr_command,$$(@D)/write_netlist.tcl) > $$(@D)/write_netlist.log 2>&1 \
-	  || { tail -20 $$(@D)/write_netlist.log; exit 1; }
+	@cp $(BUILD)/$(1)/6_final.v $$@
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call scan_netlist_rules,$(block))))
