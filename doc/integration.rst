@@ -138,18 +138,20 @@ Chains        Clock    Held in                                          Pins
 The chains invert. The ASAP7 scan flop has only an inverted output, so each
 flop of a chain inverts the shifted bit, and a pattern leaves a chain of odd
 length inverted. The chain lengths follow from the stitched netlist, and the
-project's scan shift simulation checks each chain for its length and
-polarity. In shift mode both clocks run at 10 ns, and the scan ports have
-3 ns each way.
+project's scan shift simulation checks each chain of each level's final
+netlist, the one that is handed off, for its length and polarity. In shift
+mode both clocks run at 10 ns, and the scan ports have 3 ns each way.
 
 6 Power
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps of the top, 1.6 um wide at a pitch of 21.6 um. The chip feeds them
-from its bump array or upper grid. The lanes are joined inside the block
-through M7 straps at 10.8 um pitch onto their M6 pins. The block routes
-signals on M1 to M7 and uses M8 and M9 for power only.
+M9 straps of the top, 2.0 um wide, with each rail's straps at a pitch of
+6.25 um. Below them run M8 straps, 2.0 um wide with each rail's at a pitch
+of 6.6 um. The chip feeds them from its bump array or upper grid. The lanes
+are joined inside the block through M7 straps at 10.8 um pitch onto their M6
+pins. The block routes signals on M1 to M7 and uses M8 and M9 for power
+only.
 
 The specification's static IR limit of 3% per rail covers the drop inside
 the block, from the M9 feed points down to the cells. It is shared as 2.2%

@@ -194,7 +194,7 @@ Event                               Earliest                                    
 ``reg_ack`` rises, WIN_INDEX write  after edge A + 4                                    after edge A + 5  With the engine idle or waiting for a slot
                                                                                                           (section 4.5)
 ``reg_ack`` falls                   after edge D                                        after edge D
-Next transfer launched              first edge sampling reg_req = 1 after reg_ack fell  one edge later    While the previous answer clears
+Next transfer launched              first edge sampling reg_req = 1 after reg_ack fell  one edge later    Only for a request sampled by edge D + 3
 ==================================  ==================================================  ================  ==========================================
 
 The spread of one edge comes from the synchronizers between ``reg_clk`` and
@@ -235,7 +235,7 @@ Address         Name            Access   Reset         Content
 ==============  ==============  =======  ============  =================================================
 
 Bits of a register that are not named below read 0 and ignore writes. ARG
-registers read back what was written.
+registers read back the named bits that were written.
 
 4.2 STATUS
 ----------
@@ -310,13 +310,17 @@ The window reads the top's shadows, counts and stash copies, not the lanes.
 When busy is 0 they equal every lane's tables. A fetch uses the engine's
 shadow ports, so it starts only while the engine is idle or waits for a slot
 with a write on the bus. While the engine plans a command (at most 1,400
-cycles) or clears its tables after reset (2,048 cycles), the fetch waits, and
-its acknowledge comes later than section 3.2 gives. During a command a fetch
-returns the shadow as it stands then. The engine writes a shadow when it puts
-the matching write on the bus, before that write's slot, so the window may
-lead the lanes by one write and may show an intermediate state of the command
-(section 8). A fetch that waited for the clearing returns the cleared entry,
-which is zero.
+cycles) or clears its tables after reset (2,048 cycles), the fetch waits,
+and its acknowledge comes later than section 3.2 gives. While a command
+writes, from its first write to its end, the engine leaves its wait for a
+slot for at most 8 cycles at a time, to load the next write or a move or to
+finish after the last slot. A fetch then starts within 8 cycles, and its
+acknowledge may come up to 2 edges later than section 3.2 gives. During a
+command a fetch returns the shadow as it stands then. The engine writes a
+shadow when it puts the matching write on the bus, before that write's slot,
+so the window may lead the lanes by one write and may show an intermediate
+state of the command (section 8). A fetch that waited for the clearing
+returns the cleared entry, which is zero.
 
 5 Commands
 ==========
@@ -378,7 +382,8 @@ Both resets are active low and asynchronous at the pins, and each is
 synchronized by two flops in its own domain. Clocks must run during reset.
 ``rst_n`` must be low for at least 128 ``clk`` cycles and ``reg_rst_n`` for
 at least 16 ``reg_clk`` cycles, alone or together and in any order. Shorter
-pulses are not supported.
+pulses are not supported. The edge counts of section 3.2 and these minimum
+lengths hold with ``clk`` at 678 ps and ``reg_clk`` at 5 ns.
 
 6.1 Core reset
 --------------
@@ -420,14 +425,17 @@ RESULT reads 0 afterwards.
 ``reg_rst_n`` resets only the register front end. Edge G is the first
 ``reg_clk`` edge at which the synchronizer samples ``reg_rst_n`` low, and
 edge F the first that samples it high. ``reg_ack`` and ``reg_rdata`` are 0
-after edge G + 2. ``reg_req`` is ignored at every edge up to F + 1, and
-edge F + 2 is the first that can launch a request, if the core's answer to
-any earlier request has fallen. A request held high from before the reset is
-taken there as a new one.
+after edge G + 2. ``reg_req`` is ignored at edges G + 2 to F + 1, and a
+request launched at G or G + 1 is cut by the reset. Edge F + 2 is the first
+that can launch a request, if the core's answer to any earlier request has
+fallen. A request raised or held high during the reset is taken there as a
+new one.
 
 A transfer cut by ``reg_rst_n`` is lost to the host. A write in it takes
 effect if the core had seen the request before the front end dropped it, and
-otherwise not, and a read has no effect. The engine, the registers, the
+otherwise not, and a read has no effect. A WIN_INDEX write that the core had
+seen sets WIN_INDEX, and WIN_DATA holds the fetched entry if the fetch had
+started and keeps its value otherwise. The engine, the registers, the
 tables and the lookups are not affected, and a running command completes with
 its result in RESULT. The sequence bit of the handshake and the minimum reset
 lengths make sure that an acknowledge from before a reset of either domain is

@@ -52,7 +52,8 @@ Core            Serves a request when the synchronized request is high and it ho
                 Records the request's sequence bit, loads the read data and raises its acknowledge.
                 Clears the served request when the synchronized request is low.
 Core in reset   Acknowledge forced low. The served request, its sequence bit and the read data are kept
-                while the synchronized request is high, and cleared when it is low.
+                while the synchronized request is high, and cleared when it is low. The block's core
+                differs: ``rst_n`` clears its handshake and keeps only its answer data (finding 2).
 ``reg_rst_n``   Front end idle, request level low, sequence bit 0, ``reg_ack`` low. Held fields kept.
 =============== ============================================================================================
 
@@ -92,9 +93,14 @@ testbench case.
    answer, and the model then found a later acknowledge taken while its read data changed. The front
    end therefore toggles the bit and loads the held fields one ``reg_clk`` cycle before it
    raises the request. Test: back-to-back transfers, reads and writes alternating.
-2. The core keeps its served request through ``rst_n`` while the synchronized request is high, and
-   raises the acknowledge again after the reset. If the reset cleared it, a write served just before
-   ``rst_n`` was done a second time after it. Test: ``rst_n`` in the cycle after the core serves a write.
+2. The model's core keeps its served request through ``rst_n`` while the synchronized request is high,
+   and raises the acknowledge again after the reset. If the reset cleared it, a write served just before
+   ``rst_n`` was done a second time after it, which the model's check counts as an error. The block's
+   core differs here: ``rst_n`` clears its handshake, and a request that it served just before the reset,
+   whose answer had not reached the front end, is served again after the reset, against the reset values
+   (Interface Specification, section 6.1; Design Plan, section 7.1). The reset has cleared what the
+   first write set, so the write takes effect once after the reset, and nothing is lost or doubled for
+   the host. Test: ``rst_n`` in the cycle after the core serves a write.
 3. ``reg_ack`` can rise up to four ``reg_clk`` cycles after the synchronized ``rst_n`` asserts. The core
    drops its acknowledge at once, but one raised just before the reset is already in the synchronizer.
    Its read data was loaded before the reset and is kept, so the transfer completes correctly. The rule
@@ -113,7 +119,8 @@ testbench case.
    request after the reset carried the same sequence bit (1), because ``reg_rst_n`` clears the bit. The
    specified 16 cycles covers it with margin. A write cut by ``reg_rst_n`` is done at most once, and the
    host cannot tell whether it was done.
-7. The host holds ``reg_req`` low while ``reg_rst_n`` is low. The front end takes no request during it.
+7. The model's host holds ``reg_req`` low while ``reg_rst_n`` is low, and the model's front end takes no
+   request during it.
 
 Each check was seen to fail on a changed copy of the model. The changes and the first error are listed below.
 

@@ -454,8 +454,10 @@ synchronizer, and the handshake lets a transfer in flight finish unwinding
 while the reset is still held, so the sequence bit has no stale answer to
 reject after release. A window fetch that waits for the engine does not
 count here, because a request that falls before its answer is abandoned
-without one. The handshake bound is derived in section 8, and the next table
-adds the terms up.
+without one: the register file withdraws a fetch that the engine has not
+started, and one that it has started ends within three cycles, so the core's
+handshake is free again a few cycles after the request falls. The handshake
+bound is derived in section 8, and the next table adds the terms up.
 
 ===========================================  ===========  ==============
 Quantity                                     ``rst_n``    ``reg_rst_n``
@@ -531,9 +533,9 @@ of its own, numbered 32 to 39, and chain 39 holds every ``reg_clk`` flop and
 no other. Top chains 8n to 8n + 7 are lane n's chains 0 to 7. The ASAP7 scan
 flop has only an inverted output, so each flop inverts the shifted bit and a
 chain of odd length returns its input inverted. The scan shift simulation
-checks every chain with that polarity. Chains are stitched by location after
-the first global placement. The RTL drives the lanes' ``scan_out`` and the
-top's ``scan_out[39:32]`` with 0 until then.
+checks every chain of the final netlist with that polarity. Chains are
+stitched by location after the first global placement. The RTL drives the
+lanes' ``scan_out`` and the top's ``scan_out[39:32]`` with 0 until then.
 
 Clock gates are ICG cells behind the ``msl_clock_gate`` wrapper, with their
 test enable on ``scan_en``. Pipeline data registers are gated by their stage
