@@ -30,6 +30,18 @@ proc port_buffer_chain {port} {
   return $chain
 }
 
+# Hold buffers of a port chain that may go. A chain keeps at least one
+# buffer between the port and the logic: where route-stage repair has put
+# hold buffers in the port buffer's place and the chain holds nothing else,
+# the one that meets the port stays. Input chains start at the port, output
+# chains end at it.
+proc removable_holds {chain port} {
+  set holds [lsearch -all -inline $chain hold*]
+  if {[llength $holds] < [llength $chain]} { return $holds }
+  set kept [expr {[get_property [get_ports $port] direction] eq "input" ? [lindex $chain 0] : [lindex $chain end]}]
+  return [lsearch -all -inline -not -exact $holds $kept]
+}
+
 read_spef $build_dir/5_route.spef
 
 # Arrival of a pin's rising clock edge in one scene, early or late (ps)
@@ -190,7 +202,7 @@ foreach inst [$block getInsts] {
 proc surplus_hold_buffers {guard gains} {
   set surplus {}
   foreach port [get_ports {key* scan_in*}] {
-    set holds [lsearch -all -inline [port_buffer_chain [get_full_name $port]] hold*]
+    set holds [removable_holds [port_buffer_chain [get_full_name $port]] [get_full_name $port]]
     if {[llength $holds] == 0} { continue }
     set path [find_timing_paths -through $port -path_delay min -corner FF -group_path_count 1]
     if {[llength $path] == 0} { continue }
@@ -318,7 +330,7 @@ proc surplus_chain_buffers {patterns chain_proc guard} {
   foreach port [get_ports $patterns] {
     set chain [$chain_proc [get_full_name $port]]
     if {![lane_chain $chain]} { continue }
-    set holds [lsearch -all -inline $chain hold*]
+    set holds [removable_holds $chain [get_full_name $port]]
     if {[llength $holds] == 0} { continue }
     set path [find_timing_paths -through $port -path_delay min -corner FF -group_path_count 1]
     if {[llength $path] == 0} { continue }
@@ -464,7 +476,7 @@ foreach port [get_ports {key* res* scan_in* scan_out*}] {
       # No faster master keeps the guard: a hold buffer goes where the
       # fast corner can spare its delay with 2 ps more, the slowest at SS
       # first; its nets are routed again below.
-      set order [lsort -real -decreasing -index 1 [lmap buffer [lsearch -all -inline $chain hold*] {
+      set order [lsort -real -decreasing -index 1 [lmap buffer [removable_holds $chain $name] {
         list $buffer [buffer_delay $buffer max] }]]
       foreach entry $order {
         lassign $entry buffer delay
@@ -662,6 +674,69 @@ foreach port [get_ports key*] {
   }
 }
 puts "Key chain buffers given a faster flavor: $swapped"
+
+# Lane port budget ECO
+# The chain passes above judge the port chains on the top's view of the
+# lanes, in a session with both corners loaded. Flat timing of run 24's
+# finished top read six chains into lane 0 and one out of lane 2 over the
+# lane port budgets at SS (plan section 13.3), by up to 5.9 ps
+# (key0_src[85]), and three more within 1.5 ps, while the sign-off command
+# kept 5.7 to 68 ps of fast-corner hold on them, where this stage's session
+# reads up to 3.5 ps less. This scripted ECO on the routed database gives
+# those chains the faster flavor of named buffers (the same footprint and
+# wires), and takes a hold buffer out of two chains with hold to spare, whose
+# nets are routed again. Each change was chosen on run 24's finished top from
+# flat timing and sign-off: it gains 3.8 to 18 ps at SS and leaves at least
+# 2.9 ps of the sign-off command's fast-corner hold at its port. An instance
+# that is missing or has another master stops the stage, since another
+# layout needs its own choice.
+set budget_flavors {
+  hold6384  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  hold16721 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
+  input1182 BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  hold6274  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  input1168 BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  hold6257  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  hold19471 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+  hold6260  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  hold6270  BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+}
+set budget_removals {
+  hold16913 BUFx4_ASAP7_75t_SL
+  hold6226  BUFx2_ASAP7_75t_SL
+}
+proc budget_instance {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 341 "Budget ECO: instance $name is missing." }
+  if {[[$inst getMaster] getName] ne $master} {
+    utl::error FLW 342 "Budget ECO: $name is [[$inst getMaster] getName], not $master."
+  }
+  return $inst
+}
+foreach {name master new} $budget_flavors {
+  budget_instance $name $master
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+}
+set touched {}
+foreach {name master} $budget_removals {
+  budget_instance $name $master
+  foreach pin {A Y} { lappend touched [get_full_name [get_nets -of_objects [get_pins $name/$pin]]] }
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+remove_buffers [get_cells [dict keys $budget_removals]]
+detailed_placement
+set block [ord::get_db_block]
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $report_dir/6_final_congestion.rpt
+detailed_route -output_drc $report_dir/6_final_drc.rpt -verbose 1
+puts "Budget ECO: [expr {[llength $budget_flavors] / 3}] faster flavors, [expr {[llength $budget_removals] / 2}] hold buffers removed"
 
 # Fill: filler cells only, since decaps added after routing can break the
 # spacing to wires
