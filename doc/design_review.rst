@@ -7,13 +7,14 @@ alone. The review worked concrete cases through it, recomputed its budgets and
 reported only faults that it could show. A second review of the port budgets
 added rows 13 and 14; row 15 comes from the project's own sign-off run of the
 top, rows 16 and 19 from its flat timing, rows 17 and 18 from its lane port
-budget measure, rows 20 and 21 from its clock measure and row 22 from the
-sign-off command's closing notes. Each fault, its fix in the Antigorite-MSL
-Design Plan and the test or run that covers it are given in the next table.
-Tests are runs of the testbench with the named ``+test`` argument. The status
-gives the result of the last run of each test or check on the layouts of runs
-09 to 22, and names the row of ``signoff/pending`` where the case is still
-open.
+budget measure, rows 20 and 21 from its clock measure, row 22 from the
+sign-off command's closing notes, row 23 from a probe of the register port
+after RTL freeze and row 24 from the top's layout for it. Each fault, its fix
+in the Antigorite-MSL Design Plan and the test or run that covers it are given
+in the next table. Tests are runs of the testbench with the named ``+test``
+argument. The status gives the result of the last run of each test or check on
+the layouts of runs 09 to 24, and names the row of ``signoff/pending`` where
+the case is still open.
 
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
 | No. | Failing case                                 | Severity     | Fix                                      | Covered by                 | Status     |
@@ -217,4 +218,26 @@ open.
 |     | sign-off would then read every path out of a |              | that equals the slow one (make measure-  |                            |            |
 |     | lane far easier than it is, hiding hold      |              | refuses). Found from the sign-off        |                            |            |
 |     | misses at the top.                           |              | command's closing notes.                 |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 23  | Cut window fetch blocks the port. A          | Interface    | While the core abandons a request, the   | +test=cut_fetch (the cut   | passes     |
+|     | WIN_INDEX write cut by reg_rst_n while its   | (port        | register file withdraws a window fetch   | during the clearing and    | (bench,    |
+|     | fetch waited for the engine (the clearing    | blocked up   | that the engine has not started and      | during the planning of     | run 24)    |
+|     | after rst_n, or a long planning) kept the    | to 2,048     | reports the access done; a started fetch | cuckoo_fill's failing      |            |
+|     | core's handshake until the engine served the | cycles)      | ends within three cycles (plan section   | insert), which fails on    |            |
+|     | fetch, so the first read after reg_rst_n,    |              | 7.3; Interface Specification, section    | the RTL before the change  |            |
+|     | launched at F + 2, was acknowledged after F  |              | 6.2). Found by a probe of the register   |                            |            |
+|     | + 246 in the clearing and F + 121 in a       |              | port after RTL freeze.                   |                            |            |
+|     | failing insert's planning, against F + 5 or  |              |                                          |                            |            |
+|     | F + 6.                                       |              |                                          |                            |            |
++-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+
+| 24  | Port chains over the lane budgets after a    | Target (lane | A chain of hold buffers alone keeps the  | make measure (lane port    | passes     |
+|     | new top layout. On the top laid out again    | port         | one that meets its port. A scripted ECO  | budgets in all four        | (run 24)   |
+|     | for row 23, flat timing read six key and     | budgets,     | at the end of the top's finish stage     | placements), flat timing,  |            |
+|     | scan chains into lane 0 and one result chain | port         | gives nine named chain buffers their     | and the sign-off command's |            |
+|     | out of lane 2 over the lane port budgets at  | buffers)     | faster flavor and removes two hold       | electrical and slack       |            |
+|     | SS, by up to 5.9 ps (key0_src[85]), and the  |              | buffers where the sign-off command kept  | checks of the top          |            |
+|     | finish stage's removal of surplus hold       |              | hold to spare (plan section 13.4); the   |                            |            |
+|     | buffers left two key ports (key2_grp[82],    |              | top's fast-corner hold is then 0.4 ps at |                            |            |
+|     | key3_grp[81]) with no buffer before the lane |              | key0_grp[56]. Found by make measure and  |                            |            |
+|     | pins.                                        |              | the sign-off command's electrical check. |                            |            |
 +-----+----------------------------------------------+--------------+------------------------------------------+----------------------------+------------+

@@ -957,7 +957,15 @@ harder at the result pins (runs/r18). Flat timing read every key into the lanes
 10 to 13 ps later than the top's view of the lanes (runs/r15), so the top's
 paths into the lanes are repaired to 15 ps of setup slack, and a key chain
 short of it takes the faster threshold flavor of its buffers while its hold
-keeps that guard.
+keeps that guard. A chain of hold buffers alone keeps the one that meets its
+port, so that no port meets logic directly. Last, a scripted ECO on the
+routed top gives named chain buffers their faster flavor or takes out a hold
+buffer where flat timing of the finished top reads a chain over its budget
+and the sign-off command keeps fast-corner hold to spare: nine flavors and
+two removals on run 24's top, after which the sign-off command reads 0.4 ps
+of fast-corner hold at ``key0_grp[56]``, whose hold buffer went, and 2.8 to
+5.6 ps at the other changed ports (runs/r22). It names the master of each instance and stops the stage on a
+layout where one differs.
 
 13.5 Crossings and flat timing
 ------------------------------
