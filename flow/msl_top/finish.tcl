@@ -685,11 +685,12 @@ puts "Key chain buffers given a faster flavor: $swapped"
 # reads up to 3.5 ps less. This scripted ECO on the routed database gives
 # those chains the faster flavor of named buffers (the same footprint and
 # wires), and takes a hold buffer out of two chains with hold to spare, whose
-# nets are routed again. Each change was chosen on run 24's finished top from
-# flat timing and sign-off: it gains 3.8 to 18 ps at SS and leaves at least
-# 2.9 ps of the sign-off command's fast-corner hold at its port. An instance
-# that is missing or has another master stops the stage, since another
-# layout needs its own choice.
+# nets are routed again. The changes were chosen on run 24's finished top
+# from flat timing and sign-off; after them the sign-off command reads 0.4 ps
+# of fast-corner hold at key0_grp[56], whose hold buffer went, and 2.8 to
+# 5.6 ps at the other changed key and scan ports. An instance that is missing
+# or has another master stops the stage, since another layout needs its own
+# choice.
 set budget_flavors {
   hold6384  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
   hold16721 BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
