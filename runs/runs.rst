@@ -33,6 +33,7 @@ Run   Level and change          Stage reached   WNS (ps)  TNS (ps)   Hold      O
 21    SRAM clock aims           sign-off        +14.6 S   0          +2.5 (S)  n/r       0      260,928 die   r19_sram_clock_aims
 22    lone regs, clean build    sign-off        +13.3 S   0          +2.6 (S)  n/r       0      260,928 die   r20_lone_register_clocks
 23    GDS dates, clean build    sign-off        +13.3 S   0          +2.6 (S)  n/r       0      260,928 die   r21_stream_dates
+24    register port, new top    sign-off        +7.6 S    0          +0.4 (S)  n/r       0      260,928 die   r22_register_port_repair
 ====  ========================  ==============  ========  =========  ========  ========  =====  ============  ====================
 
 Run 07 (commit 7471a7f) took the lane RTL with the fold stash compare over
