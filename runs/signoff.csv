@@ -32,20 +32,20 @@ msl_lane_eco,wire_length_um,476547
 msl_top,bench_cycles,217952
 msl_top,bench_latency_cycles,9
 msl_top,bench_lookups_per_kcycle,3875
-msl_top,cell_area_um2,8137.07
+msl_top,cell_area_um2,8045.59
 msl_top,core_area_um2,259597
 msl_top,die_area_um2,260928
 msl_top,excepted_endpoints,2072
 msl_top,exceptions,16
-msl_top,hold_slack_ns,0.002554
+msl_top,hold_slack_ns,0.000446
 msl_top,max_delays_ns,0.678
 msl_top,multicycles,3
 msl_top,period_ns,0.678
-msl_top,power_mw,1205.29
-msl_top,setup_slack_ns,0.01325
-msl_top,synth_cells,29667
-msl_top,timed_endpoints,54968
-msl_top,wire_length_um,869931
+msl_top,power_mw,1205.68
+msl_top,setup_slack_ns,0.007594
+msl_top,synth_cells,29642
+msl_top,timed_endpoints,54972
+msl_top,wire_length_um,840969
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
