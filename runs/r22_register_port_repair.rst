@@ -111,8 +111,9 @@ msl_top 6_final.def       257dbdaea3565669    257dbdaea3565669    257dbdaea35656
 msl_top 6_final.gds       804fee9348c7b142    804fee9348c7b142    804fee9348c7b142
 ========================  ==================  ==================  ==================
 
-``make signoff`` had not ended when this record was written: its last step, the top ECO's whole run, was still running. Its whole runs give the next
-figures; ``--record`` wrote ``runs/signoff.csv`` again.
+``make signoff`` ended ``11 passed, 0 failed`` after 270 minutes, while CI
+ran beside it for most of that time. Its whole runs give the next figures;
+``--record`` wrote ``runs/signoff.csv`` again.
 
 ====================  ===================  ========  ========  ==========  ================
 Level                 Verdict              Setup SS  Hold FF   Power       ir (command)
@@ -120,6 +121,7 @@ Level                 Verdict              Setup SS  Hold FF   Power       ir (c
 msl_lane              SIGNOFF PASS (29)    +8.9 ps   +2.7 ps   261.2 mW    0.55%
 msl_top               SIGNOFF OPEN (29)    +7.6 ps   +0.4 ps   1,205.7 mW  5.8174%, 7.9584%
 msl_lane_eco          SIGNOFF PASS (30)    +8.1 ps   +2.9 ps   261.5 mW    0.55%
+msl_top_eco           SIGNOFF OPEN (30)    +7.6 ps   +0.4 ps   1,210.0 mW  5.8416%, 7.9913%
 ====================  ===================  ========  ========  ==========  ================
 
 Each top is open on ir alone, in the rows ``msl_top:ir`` and
@@ -142,7 +144,9 @@ databases, passes too (worst setup +1.0 ps, top to lane at SS; worst hold
 
 CI in a fresh clone at commit e8a1851 passed its 27 steps in 108 minutes
 with an empty HOME, while the clean checkout's sign-off ran beside it
-(``make ci``: ``27 passed, 0 failed``). CI at commit 6d9e541, whose finish stage differs only in a comment, passed its 27 steps too, in 102 minutes, with the same databases and streams.
+(``make ci``: ``27 passed, 0 failed``). CI at commit 6d9e541, whose finish
+stage differs only in a comment, passed its 27 steps too, in 102 minutes,
+with the same databases and streams.
 
 Weaknesses and what was not run
 ===============================

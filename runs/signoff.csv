@@ -49,17 +49,17 @@ msl_top,wire_length_um,840969
 msl_top_eco,bench_cycles,217952
 msl_top_eco,bench_latency_cycles,9
 msl_top_eco,bench_lookups_per_kcycle,3875
-msl_top_eco,cell_area_um2,8137.07
+msl_top_eco,cell_area_um2,8045.59
 msl_top_eco,core_area_um2,259597
 msl_top_eco,die_area_um2,260928
 msl_top_eco,excepted_endpoints,2072
 msl_top_eco,exceptions,16
-msl_top_eco,hold_slack_ns,0.002553
+msl_top_eco,hold_slack_ns,0.000441
 msl_top_eco,max_delays_ns,0.678
 msl_top_eco,multicycles,3
 msl_top_eco,period_ns,0.678
-msl_top_eco,power_mw,1209.6
-msl_top_eco,setup_slack_ns,0.01325
-msl_top_eco,synth_cells,29667
-msl_top_eco,timed_endpoints,54968
-msl_top_eco,wire_length_um,869931
+msl_top_eco,power_mw,1209.99
+msl_top_eco,setup_slack_ns,0.007596
+msl_top_eco,synth_cells,29642
+msl_top_eco,timed_endpoints,54972
+msl_top_eco,wire_length_um,840969
